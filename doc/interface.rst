@@ -222,8 +222,11 @@ is found in its way. Lookups then return what the index holds.
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
-A lookup hit or any insert with no contention returns ``dp_rsp_valid`` exactly
-8 cycles after the cycle in which it was accepted. Lookup hits are accepted at
+A lookup hit or any insert with no contention is answered 8 cycles after it
+was accepted: ``dp_rsp_valid`` is loaded at the eighth rising edge after the
+edge at which ``dp_req_valid`` and ``dp_req_ready`` were both high. A testbench
+that samples both at rising edges therefore sees the response at the ninth
+edge after the one at which it saw the request accepted. Lookup hits are accepted at
 one a cycle with ``dp_req_ready`` held high, whether they go to one slice or
 to several. Inserts to one slice run at one every two cycles, and at one every
 three cycles when they go to one set. A miss returns after its bucket read,
@@ -338,7 +341,7 @@ addr  name            access reset contents
                                    5 WAS_ENABLED
 0x02  INDEX_BASE_LO   RW     0     bits 31:6 of the index base; bits 5:0 read as 0
 0x03  INDEX_BASE_HI   RW     0     bits 7:0 are base bits 39:32
-0x04  BUCKET_BITS     RW     0     bits 4:0 are B; a write above 20 stores 20
+0x04  BUCKET_BITS     RW     0     bits 4:0 are B; writing a value above 20 stores 20
 0x05  PARITY_INJECT   RW     0     bit 7 ARM, bits 6:0 BIT
 0x06  BIST_START      WO           writing bit 0 as 1 starts the march test
 0x07  PARITY_ERRORS   RW     0     bits 15:0, saturating count; any write clears it
@@ -362,6 +365,11 @@ cleared while the core domain is in reset. A read of BIST_START returns 0.
 * PARITY_ERRORS counts the pipeline steps that found odd parity in at least
   one way of the set. WB_ERRORS counts write responses with an error.
   READ_ERRORS counts bucket reads with an error in either beat.
+* A write that meets a change by the hardware in the same cycle wins, so a
+  counter write clears the counter and the event of that cycle is lost, and a
+  PARITY_INJECT write wins over the clearing of ARM. RESET_SEEN stays 1 while
+  the core is in reset, and a clear has no effect then. Writing 0 to
+  BIST_START does nothing.
 * BIST_START is accepted only when WAS_ENABLED is 0, INIT_DONE is 1 and BIST
   is not busy; otherwise the write fails with ``error`` 1. BIST sets BIST_BUSY,
   tests all six memories with a march C- test at full speed, then sets
@@ -416,9 +424,17 @@ reset           effect
 both            As ``rst_n``, and no packet is in flight afterwards.
 =============== ==========================================================================
 
-In the first cycle after a reset ends, a port behaves as in any later cycle:
-``dp_req_ready`` stays 0 because the block is disabled, and ``ring_in`` takes
-a packet.
+The logic behind each port leaves reset two cycles of its clock after the
+reset pin rises, when the partition's synchronizer releases. Before that the
+port takes no transfer.
+
+* After ``rst_n`` rises, ``dp_req_ready`` stays 0 because the block is disabled
+  until it is configured. A ring packet for a slice or the top that reaches its
+  node within three ``ring_clk`` cycles of the release still sees the core in
+  reset and returns with ``error`` 1; later packets are served.
+* A ring packet sent in the first two ``ring_clk`` cycles after ``ring_rst_n``
+  rises is lost, because the top node is still in reset. From the third cycle
+  on the ring takes a packet.
 
 Test modes
 ----------

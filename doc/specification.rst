@@ -232,7 +232,8 @@ west output register, ``dp_rsp_valid``        8
 ============================================= ===============================
 
 Every queue on this path is bypassed when empty, so an uncontended hit takes 8
-cycles against the limit of 10.
+cycles against the limit of 10. The count runs from the edge that accepts the
+request to the edge that loads ``dp_rsp_valid``.
 
 The flash bus has its first register at the west edge and its second at the east
 edge, on ``clk``, with no reset.
@@ -250,7 +251,10 @@ side drops the acknowledge when it sees the request low.
 
 The core side comes out of its own reset with an abort flag set. While the flag
 is set, a request that is seen high is acknowledged with error 1 and no access,
-and the flag clears once the request is seen low. So a core reset during an
+and the flag clears once the request is seen low after the synchronizer has
+refilled, two ``clk`` cycles after the reset. The ring side never abandons a
+handshake that it has started: a packet under way at a core reset is held
+until the core leaves reset and then returns with error 1. So a core reset during an
 access never completes it, and an ENABLE write cannot land in a core that lost
 its configuration. The ring side reads the core domain's synchronized reset
 state and fails a packet at once while the core is in reset. A ring reset alone
@@ -263,14 +267,24 @@ core reset, so the 40 ns minimum length of ``rst_n`` covers its four ring cycles
 Test
 ----
 
-Every flop is a scan flop, clock gates are ICG cells with their test enable on
-``scan_en``, and each partition has eight chains. The test clock controller at
-the top divides ``test_clk`` into ``test_ph0`` to ``test_ph3`` with a one-hot
-counter reset by ``rst_n``. It registers ``scan_en`` on ``test_clk``; on a change
-it gates every column clock off at its ICG, changes the selection of each column
-between its own phase and ``test_ph0``, and gates the clocks on again, all within
-16 ``test_clk`` cycles. A clock mux per column then chooses between ``clk`` or
-``ring_clk`` and the selected phase by ``test_mode``.
+Every flop is a scan flop apart from the reset synchronizers' first two
+stages and the test clock controller's own flops, clock gates are ICG cells
+with their test enable on the scan enable, and each partition has eight chains.
+The test clock controller at the top divides ``test_clk`` into ``test_ph0`` to
+``test_ph3`` with a one-hot counter reset by ``rst_n``. Each phase leaves the
+counter through its own clock gate (``u_ph0_gate`` to ``u_ph3_gate``), which is
+also where the generated clock is defined. The controller registers ``scan_en``
+on ``test_clk``. On a change it turns the four phase gates off at the edge that
+ends ``test_ph0``, so exactly one phase cycle is blank, changes the selection of
+each column between its own phase and ``test_ph0`` inside that cycle, and turns
+the gates on again, all within 16 ``test_clk`` cycles. A clock mux per column
+then chooses between ``clk`` or ``ring_clk`` and the selected phase by
+``test_mode``.
+
+The slices' scan enable pins take the controller's sequenced scan enable
+(``test_mode`` and the current selection), not the raw port. With the raw pin,
+pulses of the old selection could still arrive after the new scan enable, for
+example staggered captures after a shift.
 
 ========== =========================== ===========================
 partition  shift clock                 capture clock
@@ -279,8 +293,12 @@ top        test_ph0                    test_ph0
 slices k, k+4 test_ph<k>               test_ph0
 ========== =========================== ===========================
 
-Lockup latches, transparent while the launching phase is low, sit in the spine
-where a channel passes from column k to column k+1, three a channel and 24 in all.
+Lockup latches sit in the spine where a channel passes from column k to column
+k+1, three a channel and 24 in all. Each is enabled by a registered window that
+is high from the rise of ``test_ph<k>`` to the fall of ``test_ph<k+1>``, gated
+with ``test_ph<k>``. A latch clocked by ``test_ph<k>`` alone would open on the
+very edge at which column k+1 captures, a hold check with no margin; the window
+holds the bit for half a phase period instead.
 
 In both test modes every memory has chip enable low. Each memory wrapper then
 replaces the read data by a register loaded from the write data on each clock,

@@ -1,0 +1,40 @@
+include = "signoff/fpc_slice.limits.toml"
+design = "designs/fpc_slice.json"
+
+[files]
+synth = "build/fpc_slice/1_synth.v"
+odb = "build/fpc_slice/6_final.odb"
+gds = "build/fpc_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fpc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpc_slice.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fpc_slice.capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; test_mode selects the memories' test registers"
+
+[power]
+workload = "test=workload"
