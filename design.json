@@ -11,6 +11,7 @@
     "rtl/slice/fpc_beat_match.sv",
     "rtl/slice/fpc_bist.sv",
     "rtl/slice/fpc_bucket_addr.sv",
+    "rtl/slice/fpc_first_one.sv",
     "rtl/slice/fpc_lru_forward.sv",
     "rtl/slice/fpc_lru_policy.sv",
     "rtl/slice/fpc_lru_rf.sv",
@@ -107,7 +108,8 @@
   "macros": [
     "fakeram_256x128",
     "fakeregfile_64x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "fpc_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -11,6 +11,7 @@
     "rtl/slice/fpc_beat_match.sv",
     "rtl/slice/fpc_bist.sv",
     "rtl/slice/fpc_bucket_addr.sv",
+    "rtl/slice/fpc_first_one.sv",
     "rtl/slice/fpc_lru_forward.sv",
     "rtl/slice/fpc_lru_policy.sv",
     "rtl/slice/fpc_lru_rf.sv",

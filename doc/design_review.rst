@@ -67,7 +67,7 @@ DR-15 Another writer left F at A1 in slot 0. F is inserted at A2,  high     A bu
       and home slot later replaces it. A lookup of F falls back to          the lossy index allows.
       slot 0 and returns A1, which an acknowledged insert replaced.
 DR-16 An insert to set S is in P1 when a fill of another           high     The set term of the admission rule applies to fills too, so  ``fill_insert``; pipeline model
-      fingerprint of S is injected. The fill reads the set before           a fill waits while an insert to its set is in P1 to P3.
+      fingerprint of S is injected. The fill reads the set before           a fill waits while an insert to its set is in P1 or P2.
       the insert's write, takes the same invalid way and overwrites
       the acknowledged insert.
 DR-17 A core reset hits while the ring holds its request for the   high     The core side comes out of reset with an abort flag and      ``core_reset`` (reset during the ENABLE

@@ -254,11 +254,13 @@ insert of a fingerprint with a bucket read         STORED at once; lookups accep
 outstanding                                        lookups accepted earlier get the bucket's answer
 read error with an insert merged                   lookups ahead of the first merged insert return ERROR, later
                                                    ones the latest insert's address
+read error on a bucket whose home slot matches     the error wins: lookups ahead of the first merged insert
+                                                   return ERROR
 lookup of a fingerprint whose write-back is        waits; after the write response it is read again from the
 in flight                                          bucket, or takes a later merged insert
 two requests to one set                            the later one sees every way written by the earlier one
-fills and requests to one set                      a fill waits while an insert to its set is in the pipeline;
-                                                   a request waits while a fill to its set is in the pipeline
+fills and requests to one set                      a fill waits while an insert to its set is in P1 or P2; a
+                                                   request waits while a fill to its set is in P1 or P2
 two fingerprints, one bucket, different home slots independent
 two write-backs, one bucket and home slot          order free; the last one written stays
 bucket read and a write-back of another            order free; the read sees the slot before or after the write
@@ -283,7 +285,8 @@ and 3 the least recent.
   with its referenced bit 0 sets that bit. One that is hit with the bit
   already set is promoted: protected becomes 1 and referenced 0. If that
   would make three protected ways, the protected way with the highest rank
-  other than ``w`` is demoted to probationary with referenced 0.
+  after the access, other than ``w``, is demoted to probationary with
+  referenced 0, the lowest-numbered of them on a tie.
 * A new line (a fill or an insert that found neither a way nor an entry) is
   written to the victim way with protected 0 and referenced 0, and accesses
   it.
@@ -299,7 +302,7 @@ state unchanged. After the zero-initialization every set reads as 16 zeros.
 Miss handling
 ~~~~~~~~~~~~~
 
-Each slice has 16 miss-status entries. A lookup that misses in the ways and
+Each slice has 12 miss-status entries. A lookup that misses in the ways and
 finds no entry for its fingerprint takes a free entry and issues a read of its
 bucket. Later misses of the same fingerprint wait on that entry. After both
 beats, the line is filled into the set's victim way: the latest merged
@@ -362,8 +365,8 @@ cleared while the core domain is in reset. A read of BIST_START returns 0.
 * While PARITY_INJECT.ARM is 1, the next way write by an insert or a fill has
   bit BIT of the entry inverted, and ARM returns to 0. BIT above 127 is not
   possible. The zero-initialization and BIST are never affected.
-* PARITY_ERRORS counts the pipeline steps that found odd parity in at least
-  one way of the set. WB_ERRORS counts write responses with an error.
+* PARITY_ERRORS counts the pipeline steps, of requests and of fills alike,
+  that found odd parity in at least one way of the set. WB_ERRORS counts write responses with an error.
   READ_ERRORS counts bucket reads with an error in either beat.
 * A write that meets a change by the hardware in the same cycle wins, so a
   counter write clears the counter and the event of that cycle is lost, and a

@@ -22,8 +22,10 @@ top                 fpc_top     one                   15,000       0
 =================== =========== ===================== ============ ===========
 
 The slice count is eight. The number of miss-status entries is the parameter
-``MSHR_ENTRIES`` of ``fpc_slice``, 16, within the accepted 12 to 20. The top
-instantiates the slice without overriding it.
+``MSHR_ENTRIES`` of ``fpc_slice``, set to 12 from the first synthesis of the
+whole slice, which gave 33,823 cells with 12 entries, about 39,100 with 16 and
+43,860 with 20, so each entry costs about 1,250 cells and 12 is nearest the
+24,000 estimate. The top instantiates the slice without overriding it.
 
 Each slice holds six memories.
 
@@ -86,7 +88,8 @@ the free response-queue places not reserved by the walk. A request enters P1
 only when
 
 * ``E >= k + 1``, ``L >= k + 1`` and ``Q >= k + 1``;
-* no insert or fill to its set is in P1, P2 or P3;
+* no insert or fill to its set is in P1 or P2 (a writer in P3 writes at the
+  end of that cycle, before the entering request reads);
 * no insert or fill is in P2, because the request would then be in P1 in the
   cycle in which that writer uses the single way port for its write;
 * the walk is not waiting for a response place.
@@ -157,7 +160,11 @@ error bit. After the last beat the entry is fill ready and READ_ERRORS counts an
 error.
 
 The fill's final value is the latest merged insert as dirty if there is one,
-else the matching slot as clean, else nothing. With nothing to write, the fill
+else the matching slot as clean, else nothing. An insert in P3 can merge onto
+the fill's entry in the cycle in which the fill enters P1, so the fill takes its
+final value from the entry in P1 and not earlier. A read error wins over a
+matching slot: the lookups ahead of the first merged insert get ERROR and the
+slot is not filled. With nothing to write, the fill
 still reads the set and writes the LRU unchanged. A dirty victim with even
 parity turns the entry into wb issue with the victim's fingerprint and address,
 and a clean or odd-parity victim lets the entry go free. The walk receives the

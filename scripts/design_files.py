@@ -41,6 +41,7 @@ clocks = [
 reset = {"port": "rst_n", "active": "low", "sync": False}
 more_resets = [{"port": "ring_rst_n", "active": "low", "sync": False}]
 macros = ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_32x46"]
+top_macros = macros + ["fpc_slice"]
 
 top = {
     "top": "fpc_top",
@@ -59,7 +60,7 @@ top = {
     },
     "spec": "doc/specification.rst",
     "model": "tb/fpc_tb_model.sv",
-    "macros": macros,
+    "macros": top_macros,
     "platform": "asap7",
     "flow": {"config": "flow/config/fpc_top.mk", "sdc": ["constraints/fpc_top.func.sdc"]},
     "goal": {"figure": "bench_hit_rate_pct", "claimed": None},

@@ -1,5 +1,5 @@
 module fpc_slice #(
-  parameter int MSHR_ENTRIES = 16
+  parameter int MSHR_ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         ring_clk,
