@@ -263,6 +263,8 @@ fills and requests to one set                      a fill waits while an insert 
                                                    request waits while a fill to its set is in P1 or P2
 two fingerprints, one bucket, different home slots independent
 two write-backs, one bucket and home slot          order free; the last one written stays
+write-back with an error response                 the slot may or may not have been written, so a later lookup
+                                                   can return the value that the write-back replaced
 bucket read and a write-back of another            order free; the read sees the slot before or after the write
 fingerprint to the same home slot
 two bucket reads of one bucket                     independent

@@ -23,7 +23,7 @@ top                 fpc_top     one                   15,000       0
 
 The slice count is eight. The number of miss-status entries is the parameter
 ``MSHR_ENTRIES`` of ``fpc_slice``, set to 12 from the first synthesis of the
-whole slice, which gave 33,823 cells with 12 entries, about 39,100 with 16 and
+whole slice, which gave 33,823 cells with 12 entries, 39,091 with 16 and
 43,860 with 20, so each entry costs about 1,250 cells and 12 is nearest the
 24,000 estimate. The top instantiates the slice without overriding it.
 
@@ -84,7 +84,9 @@ Admission
 
 P0 holds the oldest request. Let ``k`` be the number of requests in P1 to P3,
 ``E`` the free miss-status entries, ``L`` the free waiting-list rows, and ``Q``
-the free response-queue places not reserved by the walk. A request enters P1
+the free response-queue places not reserved by the walk, counting the place
+that the walk reserves in the same cycle. Without that last term the walk and
+P0 can both take the last place in one cycle, and a response is dropped. A request enters P1
 only when
 
 * ``E >= k + 1``, ``L >= k + 1`` and ``Q >= k + 1``;
