@@ -437,9 +437,9 @@ port takes no transfer.
   until it is configured. A ring packet for a slice or the top that reaches its
   node within three ``ring_clk`` cycles of the release still sees the core in
   reset and returns with ``error`` 1; later packets are served.
-* A ring packet sent in the first two ``ring_clk`` cycles after ``ring_rst_n``
-  rises is lost, because the top node is still in reset. From the third cycle
-  on the ring takes a packet.
+* A ring packet on ``ring_in`` at the first or second rising edge of
+  ``ring_clk`` after ``ring_rst_n`` rises is lost, because the top node is
+  still in reset. From the third edge on the ring takes a packet.
 
 Test modes
 ----------

@@ -1717,10 +1717,11 @@ module fpc_tb;
       early = u_ring.arrivals.size() > 0;
       ring_rst_n = 1'b0;
       if (delay == 3) begin
-        // a packet offered during the reset is not taken
+        // a packet offered during the reset is not taken; the release falls
+        // half a ring cycle off the clock edge, as in the other steps
         wait_ring_cycles(1);
         u_ring.send(1'b1, TOP_NODE, CTRL, 32'd0);
-        #(RESET_LENGTH - 20.0ns);
+        #(RESET_LENGTH - 15.0ns);
       end else
         #(RESET_LENGTH);
       ring_rst_n = 1'b1;
