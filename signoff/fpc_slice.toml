@@ -18,6 +18,33 @@ sdc = ["constraints/fpc_slice.shift.sdc"]
 name = "capture"
 sdc = ["constraints/fpc_slice.capture.sdc"]
 
+# Port budgets of the slice. Every slice port is registered inside the slice
+# and at its column hub under 100 um away; the hub's launch, the wire and the
+# top's skew take 60% of the period, so the slice has 40%.
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -19,6 +19,27 @@ sdc = ["constraints/fpc_top.shift.sdc"]
 name = "capture"
 sdc = ["constraints/fpc_top.capture.sdc"]
 
+# the test clock controller also runs in the functional mode when test_clk
+# toggles, at the test clock's period and margins
+[[timing.clock]]
+name = "test_clk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.010, 0.035]
+
+# the scan ports in the functional mode, with the budgets of their edges
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
+
+# drivers and loads at the top's ports, the integration notes' assumption
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fpc_slice"
 lef = "build/fpc_slice/fpc_slice.lef"

@@ -1,0 +1,29 @@
+SLICE = $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=fpc_slice
+TOP = $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=fpc_top
+
+STAGES = synth floorplan pdn global_place place timing check
+
+place: slice-place top-place
+
+$(addprefix slice-,$(STAGES) abstract):
+	$(SLICE) $(@:slice-%=%)
+
+# the top's floorplan and placement rest on the slice's placed abstract
+top-synth:
+	$(TOP) synth
+
+$(addprefix top-,$(filter-out synth,$(STAGES))): slice-abstract
+	$(TOP) $(@:top-%=%)
+
+# detailed placement follows global placement so that keep-outs are judged on legal positions
+ci-place:
+	$(SLICE) place
+	$(SLICE) check
+	$(TOP) synth
+
+clean:
+	rm -rf build/fpc_slice build/fpc_top
+
+.PHONY: place $(addprefix slice-,$(STAGES) abstract) $(addprefix top-,$(STAGES)) ci-place clean
+
+include mk/project.mk

@@ -1,0 +1,16 @@
+# capture mode, chains capturing
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The tester holds both resets inactive in the test modes, because rst_n
+# also resets the divider that makes the test phases.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+
+# The column selects and the slices' scan enables come from the registered
+# scan_en inside the test clock controller, held for the whole mode.
+set_case_analysis 1 [get_pins u_test_clock.u_col*_select.u_mux/A2]
+set_case_analysis 0 [get_pins u_test_clock.u_col*_select.u_mux/B2]
+set_case_analysis 0 [get_pins u_slice_*/scan_en]
+
+set scan_out_clock test_ph0
+source constraints/fpc_top.test.sdc

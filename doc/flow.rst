@@ -1,0 +1,311 @@
+Physical flow
+=============
+
+The block is built in two levels. The slice ``fpc_slice`` is hardened once and
+placed eight times by the top ``fpc_top`` as a block with its own abstract
+(LEF) and timing model (Liberty). Each level goes through the same stages,
+which are Tcl and Python scripts under ``flow/`` run by make. The kit is the
+ASAP7 platform of the installed OpenROAD flow scripts, read in place at run
+time. Settings live in ``flow/config/fpc_slice.mk`` and
+``flow/config/fpc_top.mk``, arranged by stage, and the kit's own choices in
+``flow/config/asap7.mk``.
+
+Slice floorplan
+---------------
+
+Outline
+~~~~~~~
+
+The outline follows from the synthesized netlist after every flop has been
+replaced by its scan twin. With the netlist of the first placed run:
+
+================================== ==============
+item                               area (um2)
+================================== ==============
+standard cells, scan flops in      4,844.9
+four way SRAMs, 16.72 x 84 um      5,617.9
+LRU register file, 8.36 x 28 um    234.1
+waiting-list file, 6.08 x 16.8 um  102.1
+core at 54% utilization            19,998
+================================== ==============
+
+A 1.6:1 core of that area is 111.8 um high, rounded up to 415 rows of
+0.27 um (112.05 um), and 179.28 um wide. A margin of 1.08 um on every side
+gives a die of 181.44 x 114.21 um. The specification's first estimate was
+172 x 108 um, and the larger outline follows from the cell area, which came
+out about 30% above the 3,700 um2 assumed there.
+
+Macros
+~~~~~~
+
+The kit's macros have every signal pin on their west edge in R0. The four way
+SRAMs stand against the north edge of the core in two facing pairs: way 0 in
+MY at the west core edge and way 1 in R0 20 um to its east, way 2 in MY and
+way 3 in R0 at the east core edge. Each pair's pins face a shared 20 um
+channel, where its compare, parity and test registers are placed. The two
+register files abut in the middle of the north edge, the LRU file in R0 with
+its pins facing west and the waiting-list file in MY with its pins facing
+east. The south band of 28 um below the SRAMs holds the port registers.
+
+A keep-out of 2.16 um surrounds every macro: rows within it are cut, and the
+placer leaves it empty. A row shorter than 14 um would get no tap, so such rows
+are removed. The channels keep rows 15.68 um long, and the rows on either side
+of the register files are 24.66 um long. Tap cells stand every 25 um in a
+checkerboard, and every row end has one.
+
+Pins
+~~~~
+
+All 824 signal pins are on the south edge, the side that faces the spine in
+both rows of the top, between 4 um from each corner. They alternate between
+M5 and M3, each on a track of its layer, at a mean pitch of 0.211 um. West to
+east the order is: ring in and out, request, response, the clocks, resets and
+test controls, ``slice_id``, scan in and out, read request, write-back, B and
+R. The floorplan stage writes the order to ``build/fpc_slice/pin_order.txt``,
+one pin a line with its edge, layer and position, for the top's hub layout.
+
+Power grid
+~~~~~~~~~~
+
+======== ========= =========== ========= =======================================
+layer    width um  spacing um  pitch um  use
+======== ========= =========== ========= =======================================
+M1, M2   0.018                 0.54      rails on every row
+M5       0.12      0.072       5.4       vertical straps over the whole core
+M6       0.288     0.096       5.4       horizontal straps to the die edge, pins
+======== ========= =========== ========= =======================================
+
+The M5 straps cross the macros and drop onto their M4 supply stripes. The M6
+straps are the slice's supply pins, so the top can reach them from M7
+anywhere over the slice. Signal routing uses M1 to M6.
+
+Top floorplan
+-------------
+
+Slices 0 to 3 stand west to east in the north row in R0, and slices 4 to 7
+in the south row in MX, so that every slice's pin edge faces the spine
+between the rows. The spine holds all of the top's own logic. Its height of
+70 um is set by its busiest vertical cut and by the 978 pins of the east edge
+(the west edge has 581), which alternate between M4 and M6 along the spine.
+The slices stand 4.32 um apart, a plain channel without rows.
+
+=========================================== ===============
+item                                        size (um)
+=========================================== ===============
+slice                                       181.44 x 114.21
+core width, 4 slices and 3 channels         738.864 + 0.144
+core height, 2 slices and the spine         298.62
+die                                         741.1 x 300.78
+=========================================== ===============
+
+A keep-out of one row (0.27 um) separates the spine's rows from the slices,
+because the detailed placer's padding check fails on a mirrored block that a
+row touches. The extra 0.144 um of width is the pitch on which ``place_macro`` puts the
+slices' M3 and M5 pins on their tracks. The specification's first estimate was
+about 740 x 300 um. Top signals route up to M7. The grid adds M7 straps
+(0.544 um at 10.8 um) that meet the slices' M6 pins, and M8 and M9 straps
+(1.6 um at 25 um). The M9 straps are the top's supply pins.
+
+Clocking and constraints
+------------------------
+
+Each level has one SDC per mode in ``constraints/``, with a shared file for
+its interfaces, margins, derates and boundary. All SDC figures are in ps and
+fF.
+
+============ ============ =========== ==================================================
+mode         test_mode    scan_en     clocks
+============ ============ =========== ==================================================
+func         0            0           ``clk`` 1111, ``ring_clk`` 10000
+shift        1            1           slice: ``test_ph`` 10000 on both clock pins;
+                                      top: ``test_clk`` 2500, ``test_ph0`` to ``test_ph3``
+capture      1            0           as shift, every column on ``test_ph0``
+============ ============ =========== ==================================================
+
+At the top the phases are generated clocks on the clock pins of the test clock
+controller's phase gates, one ``test_clk`` period apart, and the three lockup
+clocks on the lockup gates span their own phase and the next. The column
+selects and the slices' scan enables are driven by the controller's registered
+scan enable, so the test modes hold them by case analysis on the select pins
+of the column muxes and on the slices' ``scan_en`` pins.
+
+Every mode has 35 ps of setup and 10 ps of hold uncertainty and 5% derates,
+early and late, on cells and nets. All three kinds of macro in the slice have
+a typical view only and are derated by 10%.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the registers (through
+``at_mean_arrival``), so it holds once the trees are built.
+
+A slice port is registered in the slice and at its column hub, under 100 um
+away. The hop between the two registers has 1,076 ps after the setup
+uncertainty. The top's side takes 60% of the period (667 ps): the hub's
+clock-to-output (about 105 ps at the slow corner), up to 100 um of wire and a
+repeater (about 60 ps), and the skew between the top's tree and the slice's
+insertion delay, which the top balances only at the end. The slice keeps 40%
+(444 ps) for its input buffering and the wire to the port register along the
+south edge, or for clock-to-output and the wire to the pin. The ring ports
+split their 10 ns period the same way (6,000 ps outside). ``slice_id`` is tied
+at the top and has no launch, so its input delay is 0.
+
+================== ======= ======= ==================================
+top ports          func    test    clock at the boundary
+================== ======= ======= ==================================
+``dp_*``           450     4,000   ``clk``; ``test_ph0``
+``m_axi_*``        550     4,000   ``clk``; ``test_ph0``
+``fw_*``           600     4,000   ``clk``; ``test_ph0``
+``ring_*``         4,000   4,000   ``ring_clk``; ``test_ph0``
+``scan_in``        450     4,000   ``clk``; ``test_ph0``
+``scan_out``       550     4,000   ``clk``; last slice's phase
+================== ======= ======= ==================================
+
+Inputs are driven by BUFx4_ASAP7_75t_R. Outputs carry 20 fF at the slice
+(100 um of M5 and a flop pin) and 10 fF at the top. The slice's timing model is
+written without the driving cell, because ``write_timing_model`` adds its
+delay to every arc.
+
+Exceptions
+~~~~~~~~~~
+
+``clk`` and ``ring_clk`` are asynchronous. Every crossing goes through a
+two-flop synchronizer or carries data held stable behind one, so each is
+bounded to 1,000 ps with ``set_max_delay -ignore_clock_latency`` and has no hold
+check. The raw resets assert asynchronously and in functional mode reach only
+the set and clear pins of the reset synchronizers. They are bounded to
+1,111 ps and have no hold check. In the slice's test modes the resets are
+ordinary inputs on the test phase. At the top the tester holds both resets
+inactive in the test modes, because ``rst_n`` also resets the divider that
+makes the phases. Apart from the case analysis above, no other exception is
+used.
+
+Synthesis
+---------
+
+Yosys reads every RTL file with ``read_slang`` and maps at the slow corner to
+LVT, RVT and SLVT cells. LVT, named first, gives the flops and the clock-path
+cells. DFFHQx4 and the kit's usual dont-use cells are barred, so every flop is
+a DFFHQN, whose scan twin SDFH has the same QN output. Flops are named after
+their registers. Only the reset synchronizers' two flops have an asynchronous
+set or clear, and synthesis stops if any other flop or latch is asynchronous.
+A flop whose synchronous reset overrides its enable is rebuilt as an enabled
+flop that the reset also enables, so that its group can be clock gated and
+the reset still acts. Groups of at least 8 flops on one enable get an
+ICGx1_ASAP7_75t_R with SE tied low. Below 8 flops the gate (0.262 um2, one
+more tree leaf and its own enable timing) costs more than the feedback muxes
+it saves (about 0.09 um2 a flop).
+
+For synthesis the cell wrappers of ``rtl/common`` are replaced by bodies in
+``flow/cells`` that instantiate kit cells: ICGx1_ASAP7_75t_R for the clock
+gate, DLLx1_ASAP7_75t_R for the lockup latch, DFFHQNx1 flops for the
+synchronizer and DFFASRHQNx1 flops for the reset synchronizer. The kit has no
+mux cell, so the clock mux is an INVx1 on the select and an AO22x2, whose pins
+the constraints name. At the top the slice is a black box read from its RTL
+ports.
+
+============ ======== ======== ======= ======= ============ ========
+level        cells    flops    gates   SLVT    area (um2)   limit
+============ ======== ======== ======= ======= ============ ========
+fpc_slice    33,817   5,839    64      17.3%   10,235.1     32,000
+fpc_top      26,758   10,166   117     5.3%    4,319.6      20,000
+============ ======== ======== ======= ======= ============ ========
+
+The slice's area includes its macros by their Liberty area. The first
+synthesis of the complete slice RTL, with 16 miss-status entries, gave 39,296
+cells and 6,631 flops.
+
+Stages
+------
+
+================ =========================== ===============================================================
+target           database                    work
+================ =========================== ===============================================================
+``synth``        ``1_synth.v``               synthesis, Vt mix and the SLVT limit (32% of cells)
+``floorplan``    ``2_floorplan.odb``         scan twins, outline, macros, keep-outs, taps, pins
+``pdn``          ``3_pdn.odb``               supply grid, ``check_power_grid`` on VDD and VSS
+``global_place`` ``4_global_place.odb``      constraints check, timing and routability driven placement
+``place``        ``5_place.odb``             ``repair_design``, detailed placement, ``check_placement``
+``abstract``     ``fpc_slice.lef``, ``.lib`` abstract LEF and slow-corner timing model of the slice
+``timing``       ``timing_MODE.rpt``         worst paths of the placed design in each mode
+``check``                                    the floorplan and scan targets (``scripts/check_floorplan.py``)
+================ =========================== ===============================================================
+
+``make slice-STAGE`` and ``make top-STAGE`` run a stage of one level with the
+ones it needs, and ``make place`` places both. Everything is written to
+``build/LEVEL/``. A stage is run again when the content of one of its inputs or
+one of its own settings changes, not their dates: each stage depends on a
+hash file that is rewritten only when the hash changes. Each tool run uses
+four threads.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+================ ======================================== =========== ============
+stage            setting                                  slice       top
+================ ======================================== =========== ============
+synthesis        clock gate minimum group                 8           8
+synthesis        mapping period (ps)                      1111        1111
+floorplan        utilization, aspect                      54%, 1.6    from slices
+floorplan        macro keep-out (um)                      2.16        0.27
+floorplan        shortest row kept (um)                   14          14
+floorplan        pin layers                               M5, M3      M4, M6
+placement        target density                           0.62        0.55
+placement        signal layers                            M2 to M6    M2 to M7
+placement        clock layers                             M4 to M6    M4 to M7
+================ ======================================== =========== ============
+
+The clock wires are estimated on M5 (19 ohm/um) in place of the kit's average
+of 51 ohm/um.
+
+Checks
+------
+
+Placement stops on any of these:
+
+* an endpoint that no constraint reaches or a register with no clock
+  (``check_setup``);
+* an object that a constraint names and the design lacks;
+* a macro outside the core, off the manufacturing grid or overlapping
+  another;
+* a supply shape that does not reach the grid (``check_power_grid``).
+
+The constraints check sets aside, and counts: scan inputs left undriven and
+scan outputs with no path until the chains are stitched, logic whose clock the
+mode stops (the top's test clock controller and lockup latches in functional
+mode), endpoints that ``check_setup`` lists though a ``set_max_delay`` bounds
+them (the slices' reset pins at the top), and top registers fed only by slice
+outputs that the slice drives constant. ``scripts/check_floorplan.py`` holds a
+placed database or DEF and the settings to the floorplan and scan targets:
+utilization within 3 points of 54%, the 1.6 aspect, keep-outs, every pin on
+its edge and layer, the way SRAMs on the north edge facing their pairs, the
+top's rows and channels, routing and supply layers against the level's
+limits, and the eight scan chains once they are stitched.
+
+``make ci-place`` synthesizes both levels, takes the slice through detailed
+placement and runs the check on it.
+
+Results
+-------
+
+These figures are from the placed databases with ideal clocks and estimated
+parasitics at the slow corner. Every figure rests on typical-only SRAM models,
+and the top's rest on the slice's placed abstract, so all are estimates.
+
+========== ======= =========== ========== ============== ================
+level      mode    WNS (ps)    TNS (ps)   hold WNS (ps)  utilization
+========== ======= =========== ========== ============== ================
+fpc_slice  func    +91.7       0          -11.9          54.8%
+fpc_slice  shift   +5,229.3    0          -27.8
+fpc_slice  capture +5,228.8    0          -27.8
+========== ======= =========== ========== ============== ================
+
+Hold is repaired after the clock tree and is listed only as found. The
+slice's worst setup path runs from the R beat ID register
+(``u_core.r_id_q[1]_reg``) through the entry decode and beat match, 24
+levels, to the enable of a miss-status entry's clock gate.
+
+Scan chains are not stitched yet, and the slice's flops are scan twins with
+SE on ``scan_en`` and SI open. The abstract is written from the placed slice
+before its clock tree, so its clock pins carry the whole flop load and its
+arcs leave out the insertion delay.

@@ -1,0 +1,43 @@
+# synthesis
+SYNTH_FILES = $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv)
+SYNTH_BLACKBOXES = fpc_slice
+SYNTH_BLOCK_LIBS = $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram_256x128.lib fakeregfile_64x64.lib fakeregfile_32x46.lib)
+SYNTH_VT = LVT RVT SLVT
+SYNTH_SLVT_MAX_PCT = 32
+SYNTH_CLOCK_GATE_MIN_FLOPS = 8
+SYNTH_PERIOD_PS = 1111
+
+# floorplan
+FLOORPLAN_BLOCK_LEFS = build/fpc_slice/fpc_slice.lef
+FLOORPLAN_SLICE_CHANNEL_UM = 4.32
+FLOORPLAN_SPINE_UM = 70
+FLOORPLAN_CORE_MARGIN_UM = 1.08
+FLOORPLAN_SCAN_ENABLE_NET = scan_enable
+FLOORPLAN_MACRO_HALO_UM = 0.27
+FLOORPLAN_ROW_MIN_UM = 14
+FLOORPLAN_TAP_DISTANCE_UM = 25
+FLOORPLAN_PIN_LAYERS = M4 M6
+FLOORPLAN_PIN_DEPTH_UM = 0.3
+FLOORPLAN_PIN_EDGE_MARGIN_UM = 2
+FLOORPLAN_PINS_WEST = ring_in_* ring_out_* dp_req_* dp_rsp_* clk rst_n ring_clk ring_rst_n test_clk test_mode scan_en \
+  scan_in fw_in
+FLOORPLAN_PINS_EAST = fw_out m_axi_ar* m_axi_r* m_axi_aw* m_axi_w* m_axi_b* scan_out
+
+# power grid
+PDN_PIN_LAYER = M9
+PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 0.128 10.8 2.0 M8 1.6 0.32 25 5 M9 1.6 0.32 25 5
+PDN_CONNECT = M2 M5 - M5 M6 - M6 M7 0.078 M7 M8 - M8 M9 0.114
+PDN_MACRO_CONNECT = M6 M7 0.078
+PDN_MACROS = fpc_slice
+PDN_MACRO_HALO_UM = 0
+
+# placement
+PLACE_BLOCK_LIBS = build/fpc_slice/fpc_slice.lib
+PLACE_TEST_PORTS = test_mode scan_en
+PLACE_STOPPED_INSTANCES = u_test_clock.* g_lockup*
+PLACE_CONSTANT_BLOCK_PINS = u_slice_?/ar_id?4? u_slice_?/wb_id?4? u_slice_?/wb_entry?126? u_slice_?/wb_entry?127?
+PLACE_DENSITY = 0.55
+PLACE_MIN_LAYER = M2
+PLACE_MAX_LAYER = M7
+PLACE_CLOCK_MIN_LAYER = M4
+PLACE_SDC = constraints/fpc_top.func.sdc

@@ -1,0 +1,22 @@
+SIGNOFF = signoff run -j 4
+CI_OUT = build/signoff/ci
+
+# function checks on the RTL and bench of each level; the mutants are drawn
+# over the whole design at the top, which holds every module
+ci-function:
+	$(SIGNOFF) signoff/fpc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fpc_top
+	$(SIGNOFF) signoff/fpc_slice.toml --only lock,design,bench --out $(CI_OUT)/fpc_slice
+
+# constraints and taps before routing
+ci-early: ci-place
+	$(SIGNOFF) signoff/fpc_slice.toml --early build/fpc_slice/4_global_place.odb --out $(CI_OUT)/fpc_slice.early
+	$(SIGNOFF) signoff/fpc_top.toml --early build/fpc_top/1_synth.v --out $(CI_OUT)/fpc_top.early
+
+ci-four-state:
+	sh tests/four_state/run.sh
+
+ci: ci-function ci-place ci-early ci-four-state
+
+include model/model.mk
+
+.PHONY: ci ci-function ci-early ci-four-state
