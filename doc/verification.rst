@@ -190,8 +190,11 @@ DR-18           ``miss_storm``, long list under a hit stream to its own slice
 DR-19           ``bist``, BIST_START refused after an enable
 =============== ==================================================================================
 
-DR-08, DR-10 to DR-13 and DR-20 concern scan, size, floorplan and hold, and are
-covered outside this bench.
+DR-10 and DR-12 concern size and floorplan and are judged by the synthesis and
+placement runs R01 to R03. DR-11 needs the top's global route, which has not
+run. DR-08, DR-13 and DR-20 need the scan shift and
+capture simulation on the final netlists and the hold-buffer figures after
+routing, which are not built yet, so nothing covers them so far.
 
 Four-state simulation
 ---------------------
@@ -219,28 +222,32 @@ models. A manual build and run from the repository root::
 Status
 ------
 
-All twelve runs were built and run against the RTL of the current tree. Each
-stops at the end of start-up, at the first access to the top node (node 8). The
-write of CTRL.ENABLE comes back twice: first unchanged with ``done`` 0 after
-ten ring cycles, as if no node had served it, and four cycles later as a read
-with ``done`` 1 and data 0, which the ring host did not send. CTRL reads back 0
-and ``dp_req_ready`` never rises, so no request is accepted::
+All twelve runs pass on the RTL of commit 53a5922 and together take 26 seconds
+of run time (the Verilator build takes about four minutes). ``signoff run
+--only bench`` passes at both levels, with ``hit_rate_pct`` 100 and
+``hit_latency_cycles`` 8 from the workload run.
 
-   BENCH FAIL workload cycle 5611: ring: register write: failed, write node 8 addr 00 data 00000001 done 0 error 0
-   BENCH FAIL workload cycle 5638: ring: packet returned that was not in flight:  read node 8 addr 00 data 00000000 done 1 error 0
+Two faults of the bench itself were found against the RTL and fixed. The bench
+drove the design's inputs with nonblocking assignments at the clock edge, and
+because the design's clocks pass through its clock muxes, the registers behind
+them took some of the new values at that same edge; the top node then served a
+CTRL write with the next cycle's fields. Inputs now reach the design 100 ps
+after the bench's edge. The ring-reset sweep released one of its resets exactly
+on a ``ring_clk`` edge, which moved its first-cycle packet to the third edge,
+where the design rightly serves it; that release now falls mid-cycle.
 
-Up to that point the slice register writes, the INIT_DONE polls, the flash bus
-and the port checks during both resets pass. The four-state simulation passes
-(``1 passed, 0 failed``) and fails as it should (``0 passed, 1 failed``) when
-``dp_req_ready`` is driven by a flop without reset.
+The first draw of mutants caught 20 of 30 over all modules and 11 of 20 in
+control logic, against bars of 26 and 14. The survivors sit in BIST of slices
+6 and 7, LRU forwarding of slices 1 and 7, the LRU policy of slice 0, the bucket
+size of slice 5, the write-back arbiter of slice 3, the miss-status head and
+B decode of slices 3 and 4, a write-back merge queue of hub 3, and a reset
+synchronizer of slice 1. Each directed case runs on one or two slices, which
+probably explains most of them; that reading has not been checked mutant by
+mutant. Better tests for each survivor are the next work.
 
-The bench itself was checked against a behavioural model of ``fpc_top``
-written from the interface document and kept outside the repository. All
-twelve runs pass against it, each of eleven faults planted in it one at a
-time fails at least one run, and the runs add up to about 227,000 ``clk``
-cycles. The RTL simulates at about 12,000 cycles a second in Verilator with the
-block idle, so the set is expected to take about 20 seconds on the RTL once
-traffic flows. That time is not yet measured.
+The four-state simulation passes (``1 passed, 0 failed``) and fails as it
+should (``0 passed, 1 failed``) when ``dp_req_ready`` is driven by a flop
+without reset. Coverage has not been measured.
 
 Readings of the documents
 -------------------------

@@ -1,0 +1,18 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. Slacks are at the slow
+corner in the functional mode with ideal clocks until a clock tree is built;
+hold before the tree is not meaningful and is given only for completeness.
+Area is the synthesized cell area with macros.
+
+===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
+run   level        commit   stage reached        WNS (ps)  TNS (ps) hold (ps)   overflow   DRC   area (um2)
+===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
+R01   fpc_slice    43bf70d  synthesis, 12/16/20  n/a       n/a      n/a         n/a        n/a   10,200
+                            entries
+R02   fpc_slice    b5c3a48  detailed placement   +91.7     0        -11.9       n/a        n/a   10,241
+R03   fpc_top      b5c3a48  detailed placement   -152.1    -296.9   -11.8       n/a        n/a   4,328
+===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
+
+No run has reached global routing, so there is no overflow or DRC figure yet.

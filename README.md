@@ -21,19 +21,21 @@ and the full sign-off run are open (see Open work below).
 
 ## Targets and results
 
-Figures are from the runs named, at commit `HEAD` of this README unless a
-commit is given.
+Figures are from the runs named in `runs/`, each of which gives its commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookup-hit rate | 100% of cycles | 100% (`hit_rate_pct`) | bench `+test=workload` |
 | uncontended hit latency | at most 10 cycles | 8 cycles | bench `+test=workload`, `+test=hits` |
-| slice cells (synthesis) | 48,000 bar, 24,000 estimate | 33,823 | R01 |
-| top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 26,758 | R01 |
+| slice cells (synthesis) | 48,000 bar, 24,000 estimate | 33,953 | R02 |
+| top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 26,943 | R03 |
 | miss-status entries | 12 to 20 | 12 | R01 |
-| slice placed WNS, slow corner, func | about -55 ps for this stage | see runs/runs.rst | R02 |
-| top placed WNS, slow corner, func | about -55 ps for this stage | see runs/runs.rst | R03 |
-| SLVT share | at most 32% of cells | slice 17.3%, top 5.3% (synthesis) | R01 |
+| slice placed WNS, slow corner, func | about -55 ps at this stage | +91.7 ps (shift and capture +5,229 ps) | R02 |
+| top placed WNS, slow corner, func | about -55 ps at this stage | -152.1 ps, missed (shift and capture -976 ps) | R03 |
+| SLVT share | at most 32% of cells | slice 17.2%, top 5.2% (synthesis) | R02, R03 |
+| slice utilization and aspect | 54%, 1.6:1 | 54.8%, 1.600 (179.28 x 112.05 um) | R02 |
+| top channels | at most 12 um | 4.32 um, die core 738.88 x 298.62 um | R03 |
+| mutants caught | 85% of 30, 70% of 20 in control | 67% and 55%, missed | CI, first draw |
 | setup, hold, IR drop, DRC, LVS | sign-off | not run | |
 
 ## Layout of the repository
