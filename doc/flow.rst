@@ -93,15 +93,16 @@ The slices stand 4.32 um apart, a plain channel without rows.
 item                                        size (um)
 =========================================== ===============
 slice                                       181.44 x 114.21
-core width, 4 slices and 3 channels         738.864 + 0.144
+core width, 4 slices, 3 channels and 0.144  738.882
 core height, 2 slices and the spine         298.62
-die                                         741.1 x 300.78
+die                                         741.042 x 300.78
 =========================================== ===============
 
 A keep-out of one row (0.27 um) separates the spine's rows from the slices,
 because the detailed placer's padding check fails on a mirrored block that a
 row touches. The extra 0.144 um of width is the pitch on which ``place_macro`` puts the
-slices' M3 and M5 pins on their tracks. The specification's first estimate was
+slices' M3 and M5 pins on their tracks, and the width is rounded up to whole
+sites. The specification's first estimate was
 about 740 x 300 um. Top signals route up to M7. The grid adds M7 straps
 (0.544 um at 10.8 um) that meet the slices' M6 pins, and M8 and M9 straps
 (1.6 um at 25 um). The M9 straps are the top's supply pins.
@@ -256,7 +257,9 @@ placement        clock layers                             M4 to M6    M4 to M7
 ================ ======================================== =========== ============
 
 The clock wires are estimated on M5 (19 ohm/um) in place of the kit's average
-of 51 ohm/um.
+of 51 ohm/um. ``repair_design`` leaves nets that case analysis holds constant
+alone, so it runs with ``test_mode`` and ``scan_en`` free, and the
+constraints are read again afterwards.
 
 Checks
 ------
@@ -298,6 +301,9 @@ level      mode    WNS (ps)    TNS (ps)   hold WNS (ps)  utilization
 fpc_slice  func    +91.7       0          -11.9          54.8%
 fpc_slice  shift   +5,229.3    0          -27.8
 fpc_slice  capture +5,228.8    0          -27.8
+fpc_top    func    -152.1      -296.9     -11.8          77.8% with slices
+fpc_top    shift   +1,785.1    0          -11.8
+fpc_top    capture +2,136.7    0          -11.8
 ========== ======= =========== ========== ============== ================
 
 Hold is repaired after the clock tree and is listed only as found. The
@@ -305,7 +311,23 @@ slice's worst setup path runs from the R beat ID register
 (``u_core.r_id_q[1]_reg``) through the entry decode and beat match, 24
 levels, to the enable of a miss-status entry's clock gate.
 
-Scan chains are not stitched yet, and the slice's flops are scan twins with
-SE on ``scan_en`` and SI open. The abstract is written from the placed slice
+Every top path that misses starts at the top's core reset synchronizer
+(``u_core_rst_sync.stage2_n_reg``) and ends at an output port: ``dp_req_ready``
+(-152.1 ps), ``m_axi_arvalid``, ``m_axi_wvalid``, ``m_axi_awvalid`` and
+``dp_rsp_valid``. These outputs are gates of the synchronized reset, whose
+net reaches every register of the spine through about ten buffers, so the
+port budget of 450 or 550 ps cannot be met with a combinational reset term.
+Driving the outputs from registers, or from a reset register of their own at
+each edge, removes the paths. The other reset-gated outputs pass by 20 to
+23 ps, and the worst path without a reset term, the flash bus into
+``fw_out``, has 129 ps of slack.
+
+Scan chains are not stitched yet. The flops of both levels are scan twins
+with SE on the level's scan enable (``scan_en`` in the slice, the controller's
+``scan_enable`` at the top) and SI open, and the clock gates' SE is tied low.
+``repair_design`` buffers the top's scan enable as a chain of more than 50
+BUFx16f buffers rather than a tree, about 3.3 ns long. The test modes hold the
+scan enables by case analysis, so the chain is not timed, and the scan step
+must replace it with a tree. The abstract is written from the placed slice
 before its clock tree, so its clock pins carry the whole flop load and its
 arcs leave out the insertion delay.

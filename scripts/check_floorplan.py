@@ -181,7 +181,7 @@ else:
         expect(inst.getOrient() == ("R0" if north else "MX"),
                f"{inst.getName()} in the {'north' if north else 'south'} row as {inst.getOrient()}, pins toward the spine")
     columns = sorted({inst.getBBox().xMin() for inst in slices})
-    width = slices[0].getBBox().dx()
+    width = slices[0].getBBox().xMax() - slices[0].getBBox().xMin()
     gaps = [um(right - left - width) for left, right in zip(columns, columns[1:])]
     expect(all(gap <= target["channel_max_um"] for gap in gaps), f"channels {gaps} um, at most {target['channel_max_um']}")
     print(f"     spine {um(spine_high - spine_low):.3f} um")
