@@ -31,7 +31,7 @@ Figures are from the runs named in `runs/`, each of which gives its commit.
 | top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 26,943 | R03 |
 | miss-status entries | 12 to 20 | 12 | R01 |
 | slice placed WNS, slow corner, func | about -55 ps at this stage | +91.7 ps (shift and capture +5,229 ps) | R02 |
-| top placed WNS, slow corner, func | about -55 ps at this stage | -152.1 ps, missed (shift and capture -976 ps) | R03 |
+| top placed WNS, slow corner, func | about -55 ps at this stage | -152.1 ps, missed (shift +1,785 ps, capture +2,137 ps) | R03 |
 | SLVT share | at most 32% of cells | slice 17.2%, top 5.2% (synthesis) | R02, R03 |
 | slice utilization and aspect | 54%, 1.6:1 | 54.8%, 1.600 (179.28 x 112.05 um) | R02 |
 | top channels | at most 12 um | 4.32 um, die core 738.88 x 298.62 um | R03 |
@@ -66,7 +66,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks of both levels, the slice through global placement with its floorplan check, `signoff run --early` on both levels, and the four-state Icarus run |
+| `make -j 3 ci` | the test command, which `.ci/run` calls: lock, design and bench checks of both levels, the slice through global placement with its floorplan check, `signoff run --early` on both levels, and the four-state Icarus run |
 | `make slice-place`, `make top-place` | a level through detailed placement, databases in `build/LEVEL/` |
 | `make model` | both protocol models, outside CI |
 
