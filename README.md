@@ -66,7 +66,7 @@ signed off.
 
 | command | what it does |
 |---|---|
-| `make -j 3 ci` | the test command, which `.ci/run` calls: lock, design and bench checks of both levels, the slice through global placement with its floorplan check, `signoff run --early` on both levels, and the four-state Icarus run |
+| `make -j 3 ci` | the test command (about 30 minutes), which `.ci/run` calls: lock, design and bench checks of both levels with mutants drawn at the top, the slice through detailed placement with its floorplan check, the top's synthesis, `signoff run --early` on both levels, and the four-state Icarus run |
 | `make slice-place`, `make top-place` | a level through detailed placement, databases in `build/LEVEL/` |
 | `make model` | both protocol models, outside CI |
 
