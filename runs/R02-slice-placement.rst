@@ -10,6 +10,8 @@ and the specification's uncertainty.
 Floorplan
 ---------
 
+.. image:: img/slice_place.png
+
 The outline follows the synthesized area at 54%: the core is 179.28 x 112.05 um
 (aspect 1.600) and placed utilization is 54.8%, against the first estimate of
 172 x 108 um. The four way SRAMs stand on the north edge in two facing pairs

@@ -7,6 +7,8 @@ slow-corner Liberty model of the placed slice (R02), and timed in each mode by
 ``make -f flow/stages.mk LEVEL=fpc_top timing`` at the slow corner with ideal
 clocks.
 
+.. image:: img/top_place.png
+
 The core is 738.88 x 298.62 um. Slices 0 to 3 stand in the north row as R0 and
 4 to 7 in the south row as MX, with their pins toward the spine, and the
 channels between slices are 4.32 um, inside the 12 um limit. The floorplan
