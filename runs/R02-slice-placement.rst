@@ -42,6 +42,13 @@ decode and the beat match into the enable of a clock gate of the entries
     1018.9  data required time
     91.7    slack (MET)
 
+These figures were timed with ``slice_id`` at 0 ps of input delay. The
+committed functional SDC gives ``slice_id``, a static tie at the top, the
+667 ps core budget so that the early constraint check accepts it, and with that
+budget the same database times at -152.8 ps on paths that start at the tie.
+The tie needs a budget that the check accepts and that reflects a pin with no
+launch; this is open.
+
 Hold is negative only because the clocks are still ideal; the tree and the
 hold repair come after placement. The synthesized netlist had 33,953 cells,
 5,839 flops, 64 clock gates and 17.2% SLVT.

@@ -11,8 +11,11 @@ run   level        commit   stage reached        WNS (ps)  TNS (ps) hold (ps)   
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 R01   fpc_slice    43bf70d  synthesis, 12/16/20  n/a       n/a      n/a         n/a        n/a   10,200
                             entries
-R02   fpc_slice    b5c3a48  detailed placement   +91.7     0        -11.9       n/a        n/a   10,241
+R02   fpc_slice    b5c3a48  detailed placement   +91.7 *   0        -11.9       n/a        n/a   10,241
 R03   fpc_top      b5c3a48  detailed placement   -152.1    -296.9   -11.8       n/a        n/a   4,328
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
+
+\* with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps budget on
+that static tie (R02).
 
 No run has reached global routing, so there is no overflow or DRC figure yet.

@@ -30,7 +30,7 @@ Figures are from the runs named in `runs/`, each of which gives its commit.
 | slice cells (synthesis) | 48,000 bar, 24,000 estimate | 33,953 | R02 |
 | top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 26,943 | R03 |
 | miss-status entries | 12 to 20 | 12 | R01 |
-| slice placed WNS, slow corner, func | about -55 ps at this stage | +91.7 ps (shift and capture +5,229 ps) | R02 |
+| slice placed WNS, slow corner, func | about -55 ps at this stage | +91.7 ps with `slice_id` at 0 ps; -152.8 ps with the committed 667 ps budget on that static tie, open (shift and capture +5,229 ps) | R02 |
 | top placed WNS, slow corner, func | about -55 ps at this stage | -152.1 ps, missed (shift +1,785 ps, capture +2,137 ps) | R03 |
 | SLVT share | at most 32% of cells | slice 17.2%, top 5.2% (synthesis) | R02, R03 |
 | slice utilization and aspect | 54%, 1.6:1 | 54.8%, 1.600 (179.28 x 112.05 um) | R02 |
