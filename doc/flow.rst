@@ -80,10 +80,15 @@ M6       0.288     0.096       5.4       horizontal straps to the die edge, pins
 ======== ========= =========== ========= =======================================
 
 The M5 straps cross the macros and drop onto their M4 supply stripes. Over
-each macro the macro grid adds M5 straps at a pitch of 1.08 um, tied to the
-M6 straps, because the waiting-list register file is 6 um wide and at the
-core's pitch met one strap of each supply, through whose vias its whole
-current passed (2.37% of drop in R06, 0.717% in R13). The M6
+each way SRAM the macro grid adds M5 straps at a pitch of 1.08 um, tied to
+the M6 straps. The two register files get a grid of their own with M5
+straps at 0.54 um and no halo. The waiting-list register file is 6 um wide
+and at the core's pitch met one strap of each supply, through whose vias
+its whole current passed (2.37% of drop in R06). With one grid for every
+macro at 1.08 um (R13, 0.717%) the register files' halos overlapped where
+they abut, and the grid generator left the straps out over the western
+2.6 um of the waiting-list file and the top 18 um of the LRU file.
+The M6
 straps are the slice's supply pins, so the top can reach them from M7
 anywhere over the slice. Signal routing uses M1 to M6.
 
@@ -113,7 +118,8 @@ slices' M3 and M5 pins on their tracks, and the width is rounded up to whole
 sites. The specification's first estimate was
 about 740 x 300 um. Top signals route up to M7. The grid adds M7 straps
 (0.544 um at 10.8 um) that meet the slices' M6 pins, and M8 and M9 straps
-(1.6 um at 25 um). The M9 straps are the top's supply pins.
+(1.6 um at 12.5 um, which R11 had at 25 um and dropped 2.23% against 1.8%).
+The M9 straps are the top's supply pins.
 
 Clocking and constraints
 ------------------------
@@ -359,8 +365,8 @@ target           database                    work
 ``grt``          ``7_grt.odb``               global routing, repair of each mode on the routes
 ``route``        ``final.odb``, ``.def``,    detailed routing, fill, netlist
                  ``.v``
-``eco``          ``eco/final.odb``,          each level's last fixes on its routed layout (``flow/eco.tcl``,
-                 ``.def``, ``.v``            ``flow/eco_top.tcl``), routed again
+``eco``          ``eco/final.odb``,          each level's last fixes on its routed layout (``flow/eco.tcl``),
+                 ``.def``, ``.v``            the touched nets routed again
 ``gds``          ``final.gds``               the layout with the kit's cells merged in (KLayout)
 ``abstract``     ``fpc_slice.lef``,          abstract LEF and one timing model a corner (slow, typical,
                  ``fpc_slice_CORNER.lib``    fast), each written in a session of its own
@@ -404,7 +410,10 @@ repair           setup margin after the tree, on global   5, 45       5, 5
 repair           hold margin (ps)                         10          10
 ECO              sessions                                 extract,    by mode and
                                                           repair,     corner,
-                                                          route       route
+                                                          hold by     route
+                                                          test mode,
+                                                          reroute,
+                                                          route
 ================ ======================================== =========== ============
 
 The clock wires are estimated on M5 (19 ohm/um) in place of the kit's average
@@ -524,7 +533,7 @@ than its buffers.
 ECO on the routed slice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco.tcl`` runs in three sessions (``ECO_MODES``). The first
+``flow/eco.tcl`` runs in six sessions (``ECO_MODES``). The first
 extracts the routed slice with the kit's rules and writes the SPEF. With
 the extraction in the same session as the routing, the detailed router
 kept none of the standing wires and met about two million violations in
@@ -533,41 +542,60 @@ its first pass, as R08's first attempt had.
 The second reads the routed slice with that SPEF for both corners, and the
 constraints after it, as sign-off reads them. It takes out the hold
 buffers on failing setup paths, then repairs slew and setup in the
-functional mode, and hold with ``test_mode`` and ``scan_en`` free: the
-slice's clock pins carry ``clk`` and the test phase on one tree, so one
-hold pass serves every mode. A SPEF read drops the parasitics of every net
-that it lacks, so the nets that the edits touched get placement estimates
-written as SPEF and read in one file with the extracted nets that stand
-(``flow/spef_merge.py``). The new and resized cells are legalized with
-every other cell locked, and the round runs again, up to three times,
-while setup or hold fails on the legal places. The touched nets lose their
-wires and get global routes of their own; incremental global routing had
-stopped repair with GRT-0703.
+functional mode, and hold with ``test_mode`` and ``scan_en`` free. A SPEF
+read drops the parasitics of every net that it lacks, so the nets that the
+edits touched get placement estimates written as SPEF and read in one file
+with the extracted nets that stand (``flow/spef_merge.py``). The new and
+resized cells are legalized with every other cell locked, and the round
+runs again, up to three times, while setup or hold fails on the legal
+places. Slew is repaired with a margin of 10% and setup with 15 ps, since
+sign-off's extraction read R13's slew up to 4% and its setup 8 ps worse
+than the flow's.
 
-The third routes what has no wire. The nets on scan-enable pins are routed
-again from the start, since the router found no access point on such pins
-of nets that kept their wires (DRT-1231), and a pin that still has none
-puts its net back in the queue. In R13 the repair touched 1,109 nets and
-the routing ended with no violation.
+repair_timing leaves an endpoint now and then (RSZ-0064): in R13 a scan
+input into a chain's first flop stayed at -22.9 ps through three rounds.
+Such an endpoint gets a delay cell (``ECO_HOLD_CELLS``) at its pin, swapped
+for a slower one while it still fails, named as the resizer names its hold
+buffers so that the hold-buffer share counts it.
+
+The way SRAMs are then clocked again 40 to 50 ps ahead of the mean flop, aiming at 45, on
+the extracted clock nets, because the tree's choice of feed drifts through
+repair and routing (R13: 45.7 to 67.6 ps on the flow's extraction). Each
+way's clock buffer first takes the size that suits best. A way still late
+then takes the buffer's feed from one level higher up the tree, and a way
+still early gets a second buffer at its clock pin, which stays only where
+it brings the way nearer. Buffers weaker than BUFx4f are left out, since a
+BUFx2 on the SRAM's clock pin gave 88 ps of delay and 156 ps of slew. The
+ways are judged again after each pass, up to three.
+
+The third and fourth repair hold in the shift and capture modes, each with
+its own constraints, because the port budgets follow each mode's own mean
+arrival and ``clk`` and ``ring_clk`` are one clock in the test modes. The
+shift session frees the clock gates' SE pins as the repair before routing
+does. The sessions hand the layout before the edits on in
+``eco/state.tcl``.
+
+The fifth gives the touched nets global routes of their own, after
+their wires are taken off; incremental global routing had stopped repair
+with GRT-0703. The sixth routes what has no wire. The nets on scan-enable
+pins are routed again from the start, since the router found no access
+point on such pins of nets that kept their wires (DRT-1231), and a pin
+that still has none puts its net back in the queue.
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco_top.tcl`` runs one session a mode on the routed top and its
-extracted parasitics, each on the last one's database, then one that
-routes. The test modes run one corner a session (``ECO_MODES``: shift_slow,
-shift_fast, capture_slow, capture_fast), because with both corners loaded
-the test phases' generated clocks mix the corners' latencies. R10's
-sessions, with both corners, left -96.5 ps of test-mode hold at sign-off;
-R11's, a corner at a time, repaired those paths to +10 ps before the
-functional session and the reroute, and sign-off found -65.4 ps. The
-functional mode, with no generated clock, runs with both corners. In shift
-the clock gates' test enables are freed before the first report, so that
-the flops behind them are timed. The functional session puts a buffer at each port that met
-logic directly (``ECO_PORT_BUFFERS``) and repairs slew and setup. Every
-session repairs hold, and the hold buffer lists by mode of the placement
-repairs are carried on into ``build/fpc_top/eco/``. The routing session
-routes every net again, as the slice's does.
+The top runs the slice's script with its own settings. The test modes run
+one corner a session (``ECO_MODES``: hold_shift_slow, hold_shift_fast,
+hold_capture_slow, hold_capture_fast), because with both corners loaded the
+test phases' generated clocks mix the corners' latencies. R10's sessions,
+with both corners, left -96.5 ps of test-mode hold at sign-off. The
+functional mode, with no generated clock, runs with both corners, with the
+test ports held by the constraints, and first puts a buffer at each port
+that met logic directly (``ECO_PORT_BUFFERS``). R10 and R11 routed every
+net of the top again after the repairs, with a script of the top's own,
+and sign-off then found -65.4 ps of test-mode hold that the sessions had
+repaired to +10 ps.
 
 Checks
 ------
@@ -663,9 +691,8 @@ memories                             a tenth of the ``macro_mw`` estimate of the
 ==================================== ================================================
 
 The slice is fed over its M6 supply pins. The top's bumps are not placed yet,
-so each rail is fed from an array on a 50 um pitch that starts 25 um from the
-die corner, with VSS offset by 25 um in x. Each bump takes the M9 straps in a
-20 um square. ``setRC.tcl`` stops at M7, so M8 and M9 take the first
+so both rails are fed from the staggered array of ``scripts/bumps.py``, 50 um
+apart for each rail, and each 20 um bump takes the M9 straps under it. ``setRC.tcl`` stops at M7, so M8 and M9 take the first
 resistance of the kit's extraction rules.
 
 ``analyze_power_grid`` adds the timer's power of a cell that has a Liberty

@@ -352,7 +352,8 @@ carries about 1,250 nets: the flash bus 272, R 268, the request bus 150, four
 response buses 212, write-back 174, read request 46, and the ring, B and scan. On
 M4 and M6 at their pitches that needs about 70 um. The die is about 740 x 300 um.
 Top signals route up to M7, and the grid adds M7, M8 and M9 straps fed from bumps
-on a 50 um pitch for each rail.
+on a 50 um pitch for each rail. The bumps are staggered, so that both rails reach
+every edge of the die.
 
 Static IR drop is at most 3% per rail at 1.25 times each load, which is 2.4% at the
 load itself, shared 1.8% in the top's grid and 0.6% inside the slice. The

@@ -665,6 +665,71 @@ proc remove_cells {cells count} {
   return $cells
 }
 
+# In the test modes the phase reaches the top's clk and ring_clk muxes
+# together. The top's ring registers hang on a far smaller tree than its
+# clk registers, and each column's ring_clk delay is solved against them,
+# so each slice's ring_clk pin had the phase 90 to 114 ps before its clk pin
+# (R11, flat timing). Delay buffers after the top's ring_clk mux bring its
+# registers as far below the mux as clk's are.
+proc depth_below_mux {port} {
+  set mux [get_pins u_test_clock.u_top_${port}_mux.u_mux/Y]
+  set depth {}
+  dict for {corner mean} [lindex [::clock_arrival::measure $port] 2] {
+    dict set depth $corner [expr {$mean * 1e12 - [corner_latency $mux $port $corner]}]
+  }
+  return $depth
+}
+
+proc ring_shortfall {} {
+  estimate_parasitics -placement
+  return [expr {[dict get [depth_below_mux clk] slow] - [dict get [depth_below_mux ring_clk] slow]}]
+}
+
+set ring_mux [$block findInst u_test_clock.u_top_ring_clk_mux.u_mux]
+set ring_delays {}
+set shortfall [ring_shortfall]
+puts [format "ring_clk registers %.1f ps less deep below their mux than clk's (slow)" $shortfall]
+while {$shortfall > 0 && [llength $ring_delays] < 40} {
+  lassign [$ring_mux getLocation] x y
+  set net [[$ring_mux findITerm Y] getNet]
+  set buffer [insert_buffer -net [get_nets [string map {\\ ""} [$net getName]]] -buffer_cell $::env(CTS_COLUMN_DELAY_BUFFER) \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ring_delay -net_name ring_delay_net]
+  lappend ring_delays [get_full_name $buffer]
+  set after [ring_shortfall]
+  if {abs($after) >= abs($shortfall)} {
+    remove_named [lindex $ring_delays end]
+    set ring_delays [lrange $ring_delays 0 end-1]
+    break
+  }
+  set shortfall $after
+}
+
+# the last step takes the buffer size that leaves the least, or none
+lassign [$ring_mux getLocation] x y
+set net [[$ring_mux findITerm Y] getNet]
+set buffer [insert_buffer -net [get_nets [string map {\\ ""} [$net getName]]] -buffer_cell $::env(CTS_COLUMN_DELAY_BUFFER) \
+  -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ring_delay -net_name ring_delay_net]
+set cell [sta::sta_to_db_inst $buffer]
+set best [list [expr {abs($shortfall)}] none]
+foreach master $::env(CTS_RING_TRIM_BUFFERS) {
+  $cell swapMaster [[ord::get_db] findMaster $master]
+  set after [ring_shortfall]
+  if {abs($after) < [lindex $best 0]} {
+    set best [list [expr {abs($after)}] $master]
+  }
+}
+if {[lindex $best 1] eq "none"} {
+  remove_named [get_full_name $buffer]
+} else {
+  $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  lappend ring_delays [get_full_name $buffer]
+}
+estimate_parasitics -placement
+set clk_depth [depth_below_mux clk]
+set ring_depth [depth_below_mux ring_clk]
+puts [format "ring_clk delay buffers: %d; below the muxes clk %.1f and ring_clk %.1f ps (slow), %.1f and %.1f ps (fast)" \
+  [llength $ring_delays] [dict get $clk_depth slow] [dict get $ring_depth slow] [dict get $clk_depth fast] [dict get $ring_depth fast]]
+
 set slow_lib [lsearch -inline $::env(PLACE_BLOCK_LIBS) *_slow.lib]
 set fast_lib [lsearch -inline $::env(PLACE_BLOCK_LIBS) *_fast.lib]
 set span_longest $::env(CTS_COLUMN_WIRE_UM)

@@ -1,6 +1,15 @@
 source flow/stage.tcl
 set ::clock_tree_built 1
 set eco $::env(OUT)/eco
+file mkdir $eco
+
+# A test-mode session of a level with divided clocks loads one corner
+# (hold_shift_fast and so on), because a generated clock's latency mixes the
+# corners when both are loaded.
+if {[regexp {^hold_(shift|capture)(?:_(slow|fast))?$} $::env(ECO_MODE) -> hold_mode corner] && $corner ne ""} {
+  set ::env(CORNERS) $corner
+}
+set loaded_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 set start_time [clock seconds]
 
 proc step {text} {
@@ -30,15 +39,318 @@ proc read_layout {db} {
   set_dont_use $::env(SYNTH_DONT_USE)
 }
 
-# Hold of every mode is judged with test_mode and scan_en free: the slice's
-# clock pins carry clk and the test phase on one tree, and held at 1 the
-# clock gates' SE pins leave the timer only their falling-edge arcs.
+# A level whose clock pins carry clk and the test phase on one tree (the
+# slice) repairs hold in the functional session with the test ports free
+# (ECO_FREE_TEST_PORTS) as well. Held at 1, the clock gates' SE pins leave
+# the timer only their falling-edge arcs.
+proc free_test_ports {free} {
+  if {[info exists ::env(ECO_FREE_TEST_PORTS)]} {
+    if {$free} {
+      unset_case_analysis [get_ports $::env(ECO_FREE_TEST_PORTS)]
+    } else {
+      set_case_analysis 0 [get_ports $::env(ECO_FREE_TEST_PORTS)]
+    }
+  }
+}
+
 proc worst_hold_all_modes {} {
   set hold [sta::worst_slack_cmd min]
-  unset_case_analysis [get_ports {test_mode scan_en}]
+  free_test_ports 1
   set hold [expr {min($hold, [sta::worst_slack_cmd min])}]
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  free_test_ports 0
   return $hold
+}
+
+# In shift the kit's clock gate, its SE held at 1, passes no rising edge in
+# the timer, which leaves the flops behind it untimed, though sign-off times
+# them. The gates' SE pins are freed, as in the repair before routing.
+proc free_gate_enables {} {
+  if {[info exists ::env(REPAIR_SHIFT_ENABLE_PORT)]} {
+    unset_case_analysis [get_ports $::env(REPAIR_SHIFT_ENABLE_PORT)]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+  } else {
+    unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ ICG* && full_name !~ u_test_clock*"] \
+      -filter "lib_pin_name == SE"]
+  }
+}
+
+# the layout before the edits, which the later sessions read back
+proc net_terms {net} {
+  set terms [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lappend terms {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $terms]
+}
+
+proc record_layout {} {
+  set ::before_insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set ::before_nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set ::before_nets [$net getName] [net_terms $net]
+    }
+  }
+}
+
+proc save_state {} {
+  set channel [open $::eco/state.tcl w]
+  foreach name {before_insts before_nets edited} {
+    puts $channel [list set ::$name [set ::$name]]
+  }
+  close $channel
+}
+
+proc changed_cells {} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before_insts $name]
+        || [dict get $::before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# new nets, nets with other pins, and nets on a changed cell
+proc touched_nets {changed} {
+  set touched {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set hit [expr {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_terms $net]}]
+    foreach iterm [$net getITerms] {
+      if {$hit} {
+        break
+      }
+      set hit [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {$hit} {
+      lappend touched $net
+    }
+  }
+  return $touched
+}
+
+# A SPEF read drops the parasitics of every net that it lacks, so the
+# estimates of the touched nets are written as SPEF and read in one file
+# with the extracted nets that stand.
+proc read_with_estimates {names source} {
+  write_list $::eco/estimated_nets.txt [lsort -unique $names]
+  estimate_parasitics -$source -spef_file $::eco/estimate.spef
+  estimate_parasitics -$source
+  foreach corner $::loaded_corners {
+    exec python3 flow/spef_merge.py $::eco/extracted.spef $::eco/estimated_nets.txt $::eco/estimate_$corner.spef $::eco/merged.spef
+    read_spef -corner $corner $::eco/merged.spef
+    file delete $::eco/merged.spef $::eco/estimate_$corner.spef
+  }
+}
+
+proc read_touched_estimates {} {
+  set names [lmap net [touched_nets [changed_cells]] {$net getName}]
+  read_with_estimates [concat $names $::edited] placement
+}
+
+# only new and resized cells move
+proc legalize {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::before_insts $name] && [lindex [dict get $::before_insts $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# A buffer taken out: its loads go back on its input net.
+proc remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  lappend ::edited [$input getName] [$output getName]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+
+# repair_timing -hold leaves an endpoint now and then (RSZ-0064), such as a
+# scan input that feeds a chain's first flop. Such a pin gets a delay cell
+# of its own, swapped for a slower one while it still fails. The cells are
+# named as the resizer names its hold buffers.
+proc mend_hold {} {
+  set cells $::env(ECO_HOLD_CELLS)
+  unset_dont_use $cells
+  set mended [dict create]
+  for {set round 1} {$round <= 4} {incr round} {
+    set failing {}
+    foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                   -unique_paths_to_endpoint -slack_max 0] {
+      set pin [[$end path] pin]
+      if {[string match */* [get_full_name $pin]]} {
+        lappend failing $pin
+      }
+    }
+    if {[llength $failing] == 0} {
+      break
+    }
+    foreach pin $failing {
+      set name [get_full_name $pin]
+      if {[dict exists $mended $name]} {
+        set cell [dict get $mended $name]
+        set next [lindex $cells [expr {[lsearch $cells [[$cell getMaster] getName]] + 1}]]
+        if {$next ne ""} {
+          $cell swapMaster [[ord::get_db] findMaster $next]
+          continue
+        }
+      }
+      est::set_parasitics_src placement
+      set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] -location [pin_location $pin] \
+        -buffer_name hold -net_name hold_net]
+      dict set mended $name [sta::sta_to_db_inst $buffer]
+    }
+    legalize
+    read_touched_estimates
+    step [format "hold mending round %d: %d endpoints failed, hold now %.1f ps" $round [llength $failing] \
+      [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  }
+  set_dont_use $cells
+}
+
+# The way SRAMs are to be clocked ECO_LEAD_MIN_PS to ECO_LEAD_MAX_PS ahead
+# of the mean flop. The tree stage aims at the middle with placement
+# estimates, and a way drifts by up to 15 ps through repair and routing, so
+# the lead is set again here on the extracted clock nets.
+proc mean_flop_latency {} {
+  set latencies {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) < 1e6} {
+      lappend latencies $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+proc way_clock_pin {way} {
+  return [get_pins -of_objects $way -filter "name == clk"]
+}
+
+proc way_lead {way} {
+  return [expr {[mean_flop_latency] - [get_property [way_clock_pin $way] arrival_max_rise]}]
+}
+
+proc lead_error {lead} {
+  return [expr {abs($lead - ($::env(ECO_LEAD_MIN_PS) + $::env(ECO_LEAD_MAX_PS)) / 2.0)}]
+}
+
+# the best of a cell's masters for a way's lead, kept in place
+proc try_masters {way cell masters} {
+  set best [list [lead_error [way_lead $way]] [[$cell getMaster] getName]]
+  foreach master $masters {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    set lead [way_lead $way]
+    if {[lead_error $lead] < [lindex $best 0]} {
+      set best [list [lead_error $lead] $master]
+    }
+  }
+  $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Each way's clock buffer first takes the size that suits best. A way
+# still late then takes the buffer's feed from one level higher up the
+# tree, and a way still early gets a second buffer at its clock pin. Weak
+# buffers are left out, since a BUFx2 on the SRAM's clock pin gave 156 ps
+# of slew. A move may overshoot, so the ways are judged again after each
+# pass.
+proc way_clock_buffer {way} {
+  return [[[[sta::sta_to_db_pin [way_clock_pin $way]] getNet] getFirstOutput] getInst]
+}
+
+proc trim_way_leads {} {
+  set ways [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"]
+  set buffers $::env(ECO_LEAD_BUFFERS)
+  set seconds [dict create]
+  unset_dont_use $buffers
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set edits 0
+    foreach way $ways {
+      set name [get_full_name $way]
+      set before [way_lead $way]
+      try_masters $way [way_clock_buffer $way] $buffers
+      set lead [way_lead $way]
+      step [format "pass %d: %s %.1f ps ahead of the mean flop, %.1f ps with %s" $pass $name $before $lead \
+        [[[way_clock_buffer $way] getMaster] getName]]
+      if {$lead > $::env(ECO_LEAD_MAX_PS) && ![dict exists $seconds $name]} {
+        set pin [way_clock_pin $way]
+        est::set_parasitics_src placement
+        set buffer [insert_buffer -buffer_cell [lindex $buffers 0] -load_pins $pin -location [pin_location $pin] \
+          -buffer_name way_clock_delay -net_name way_clock_delay_net]
+        dict set seconds $name [list $way [sta::sta_to_db_inst $buffer] $lead]
+        incr edits
+      } elseif {$lead < $::env(ECO_LEAD_MIN_PS) && ![dict exists $seconds $name]} {
+        set clock_buffer [way_clock_buffer $way]
+        set feed [[$clock_buffer findITerm A] getNet]
+        set feed_driver [$feed getFirstOutput]
+        if {$feed_driver eq "NULL" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+          step "  $name: the feed has no buffer above it"
+          continue
+        }
+        set upper [[[$feed_driver getInst] findITerm A] getNet]
+        [$clock_buffer findITerm A] disconnect
+        [$clock_buffer findITerm A] connect $upper
+        lappend ::edited [$feed getName] [$upper getName]
+        step "  $name: clock buffer fed from [$upper getName]"
+        incr edits
+      }
+    }
+    if {$edits == 0} {
+      break
+    }
+    legalize
+    read_touched_estimates
+
+    # a second buffer stays only where it brings the way nearer
+    foreach {way buffer without} [concat {*}[dict values $seconds]] {
+      try_masters $way $buffer $buffers
+      try_masters $way [way_clock_buffer $way] $buffers
+      if {[lead_error $without] < [lead_error [way_lead $way]]} {
+        step "  [get_full_name $way]: the second buffer is taken out again"
+        remove_buffer $buffer
+        incr edits
+      }
+    }
+  }
+  set_dont_use $buffers
+
+  # Read before the estimates: a resized buffer keeps its extracted wires,
+  # which placement estimates of a clock net miss by up to 20 ps.
+  foreach way $ways {
+    step [format "%s clocked %.1f ps ahead of the mean flop" [get_full_name $way] [way_lead $way]]
+  }
+  legalize
+  read_touched_estimates
 }
 
 # Extraction runs in a session of its own. After it, in the same session,
@@ -55,7 +367,7 @@ if {$::env(ECO_MODE) eq "extract"} {
   # the port budgets take the extracted clock arrival. Estimates stand under
   # the SPEF for the nets that the edits make.
   estimate_parasitics -placement
-  foreach corner {slow fast} {
+  foreach corner $loaded_corners {
     read_spef -corner $corner $eco/extracted.spef
   }
   read_constraints constraints/$::env(LEVEL).func.sdc
@@ -63,22 +375,15 @@ if {$::env(ECO_MODE) eq "extract"} {
   report_slacks "routed layout, extracted parasitics"
 
   remove_fillers
+  record_layout
 
-  # the layout before the edits
-  set before_insts [dict create]
-  foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  proc net_terms {net} {
-    set terms [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    lappend terms {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    return [lsort $terms]
-  }
-  set before_nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set before_nets [$net getName] [net_terms $net]
-    }
+  # a buffer at each port that meets logic directly (ECO_PORT_BUFFERS)
+  foreach name [expr {[info exists ::env(ECO_PORT_BUFFERS)] ? $::env(ECO_PORT_BUFFERS) : {}}] {
+    set bterm [$block findBTerm $name]
+    set bbox [$bterm getBBox]
+    insert_buffer -net [get_nets [string map {\\ ""} [[$bterm getNet] getName]]] -buffer_cell $::env(ECO_PORT_BUFFER) \
+      -location [list [expr {[$bbox xCenter] / 1000.0}] [expr {[$bbox yCenter] / 1000.0}]] \
+      -buffer_name port_buffer_$name -net_name port_buffer_net_$name
   }
 
   # Hold buffers on failing setup paths are taken out, and hold repair below
@@ -95,115 +400,71 @@ if {$::env(ECO_MODE) eq "extract"} {
   }
   set edited {}
   foreach name $on_failing {
-    set buffer [$block findInst $name]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    lappend edited [$input getName] [$output getName]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $buffer
-    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-      odb::dbNet_destroy $output
-    }
+    remove_buffer [$block findInst $name]
   }
   step "hold buffers on failing setup paths taken out: [llength $on_failing]"
-
-  proc changed_cells {} {
-    set changed [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {![dict exists $::before_insts $name]
-          || [dict get $::before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        dict set changed $name 1
-      }
-    }
-    return $changed
-  }
-
-  # new nets, nets with other pins, and nets on a changed cell
-  proc touched_nets {changed} {
-    set touched {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set name [$net getName]
-      set hit [expr {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_terms $net]}]
-      foreach iterm [$net getITerms] {
-        if {$hit} {
-          break
-        }
-        set hit [dict exists $changed [[$iterm getInst] getName]]
-      }
-      if {$hit} {
-        lappend touched $net
-      }
-    }
-    return $touched
-  }
-
-  # A SPEF read drops the parasitics of every net that it lacks, so the
-  # estimates of the touched nets are written as SPEF and read in one file
-  # with the extracted nets that stand.
-  proc read_with_estimates {names source} {
-    write_list $::eco/estimated_nets.txt [lsort -unique $names]
-    estimate_parasitics -$source -spef_file $::eco/estimate.spef
-    estimate_parasitics -$source
-    foreach corner {slow fast} {
-      exec python3 flow/spef_merge.py $::eco/extracted.spef $::eco/estimated_nets.txt $::eco/estimate_$corner.spef $::eco/merged.spef
-      read_spef -corner $corner $::eco/merged.spef
-      file delete $::eco/merged.spef $::eco/estimate_$corner.spef
-    }
-  }
-  proc read_touched_estimates {} {
-    set names [lmap net [touched_nets [changed_cells]] {$net getName}]
-    read_with_estimates [concat $names $::edited] placement
-  }
   read_touched_estimates
   report_slacks "hold buffers taken out"
 
-  # only new and resized cells move
-  proc legalize {} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {[dict exists $::before_insts $name] && [lindex [dict get $::before_insts $name] 0] eq [[$inst getMaster] getName]
-          && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-  }
-
   # Repaired cells are timed again on their legal places, and another round
-  # runs while setup or hold fails there.
+  # runs while setup or hold fails there. The margins cover the difference
+  # between this extraction and sign-off's (8 ps of setup and 4% of slew
+  # on R13).
   for {set round 1} {$round <= 3} {incr round} {
     est::set_parasitics_src placement
-    repair_design
-    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
-    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
+    free_test_ports 1
     unset_dont_use $::env(REPAIR_HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS) -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PCT)
     set_dont_use $::env(REPAIR_HOLD_DELAY_CELLS)
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    free_test_ports 0
     legalize
     read_touched_estimates
     set setup [sta::worst_slack_cmd max]
     set hold [worst_hold_all_modes]
     step [format "round %d: setup %.1f ps, hold %.1f ps over every mode" $round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-    if {$setup >= 0 && $hold >= 0} {
+    if {$setup >= $::env(ECO_SETUP_MARGIN_PS) * 1e-12 && $hold >= 0} {
       break
     }
   }
+  free_test_ports 1
+  mend_hold
+  free_test_ports 0
+  if {[info exists ::env(ECO_LEAD_MACRO)]} {
+    trim_way_leads
+  }
+  report_slacks "functional repair done"
+  save_state
+  write_db $eco/repaired.odb
+} elseif {[info exists hold_mode]} {
+  # test-mode hold in a session of its own, since the port budgets follow
+  # each mode's own mean arrival
+  set mode $hold_mode
+  read_layout $eco/repaired.odb
+  source $eco/state.tcl
+  read_touched_estimates
+  read_constraints constraints/$::env(LEVEL).$mode.sdc
+  if {$mode eq "shift"} {
+    free_gate_enables
+  }
+  report_slacks "$mode, after the functional repair"
+  unset_dont_use $::env(REPAIR_HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS) -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PCT)
+  set_dont_use $::env(REPAIR_HOLD_DELAY_CELLS)
+  legalize
+  read_touched_estimates
+  mend_hold
+  report_slacks "$mode, after its hold repair"
+  save_state
+  write_db $eco/repaired.odb
+} elseif {$::env(ECO_MODE) eq "reroute"} {
+  read_layout $eco/repaired.odb
+  source $eco/state.tcl
+  set block [ord::get_db_block]
+  read_touched_estimates
+  read_constraints constraints/$::env(LEVEL).func.sdc
+  report_slacks "every repair, edits on placement estimates"
 
   # The touched nets lose their wires and get global routes of their own.
   # Incremental global routing, started before the edits, stopped

@@ -28,11 +28,19 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(PDN_MACR
 connect_layers macros $::env(PDN_MACRO_CONNECT)
 
 # A macro as narrow as the waiting-list register file (6 um) meets one strap
-# of each supply at the core's pitch, and its whole current then passes
-# through one via of each rail. Straps of its own at a finer pitch tie each
-# of its supply rails at several crossings.
+# of each supply at the core's pitch. The register files get a grid of their
+# own (PDN_NARROW_MACROS) whose straps cross their supply rails at a finer
+# pitch, since their current otherwise enters through a few vias and a few
+# um of a thin strap.
 foreach {layer width spacing pitch offset} [expr {[info exists ::env(PDN_MACRO_STRAPS)] ? $::env(PDN_MACRO_STRAPS) : {}}] {
   add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+if {[info exists ::env(PDN_NARROW_MACROS)]} {
+  define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -cells $::env(PDN_NARROW_MACROS) -halo $::env(PDN_NARROW_MACRO_HALO_UM)
+  connect_layers narrow_macros $::env(PDN_MACRO_CONNECT)
+  foreach {layer width spacing pitch offset} $::env(PDN_NARROW_MACRO_STRAPS) {
+    add_pdn_stripe -grid narrow_macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
 }
 
 pdngen

@@ -31,7 +31,10 @@ PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513
 PDN_CONNECT = M2 M5 - M5 M6 -
 PDN_MACRO_CONNECT = M4 M5 - M5 M6 -
 PDN_MACRO_STRAPS = M5 0.12 0.072 1.08 0.3
-PDN_MACROS = fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46
+PDN_MACROS = fakeram_256x128
+PDN_NARROW_MACROS = fakeregfile_64x64 fakeregfile_32x46
+PDN_NARROW_MACRO_STRAPS = M5 0.12 0.072 0.54 0.3
+PDN_NARROW_MACRO_HALO_UM = 0
 PDN_MACRO_HALO_UM = 2.16
 
 # placement
@@ -50,7 +53,7 @@ PLACE_SDC = constraints/fpc_slice.func.sdc
 ABSTRACT_SDC = constraints/fpc_slice.func.sdc
 
 # clock tree
-CTS_MACROS = $(PDN_MACROS)
+CTS_MACROS = $(PDN_MACROS) $(PDN_NARROW_MACROS)
 CTS_MACRO_CLOCK_NET = clk
 CTS_MACRO_LEAD_PS = 45
 CTS_MACRO_LEAD_MIN_PS = 40
@@ -78,16 +81,28 @@ REPAIR_SHIFT_ENABLE_PORT = scan_en
 REPAIR_HOLD_MARGIN_PS = 10
 REPAIR_HOLD_BUFFER_PCT = 20
 
-# routing
-ROUTE_LAYER_ADJUSTMENT = 0.25
+# routing; at 0.25 the frozen outline left eight gcells beside a way
+# SRAM's pin edge one track over (GRT-0116)
+ROUTE_LAYER_ADJUSTMENT = 0.20
 ROUTE_THREADS = 8
 
 # ECO on the routed layout
 ECO_SCRIPT = flow/eco.tcl
 ECO_FILES = flow/spef_merge.py
-# repair on the extracted layout, then detailed routing of what it touched
-ECO_MODES = extract repair route
+# functional repair on the extracted layout, hold in each test mode, global
+# and then detailed routing of what they touched
+ECO_MODES = extract repair hold_shift hold_capture reroute route
 ECO_THREADS = 8
+ECO_FREE_TEST_PORTS = test_mode scan_en
+ECO_SETUP_MARGIN_PS = 15
+ECO_SLEW_MARGIN_PCT = 10
+ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# way SRAM clock lead, set again on the extracted clock nets
+ECO_LEAD_MACRO = fakeram_256x128
+ECO_LEAD_MIN_PS = 40
+ECO_LEAD_MAX_PS = 50
+ECO_LEAD_BUFFERS = BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 
 # GDS
 GDS_BLOCK_LEFS = $(FLOORPLAN_BLOCK_LEFS)

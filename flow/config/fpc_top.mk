@@ -29,7 +29,9 @@ FLOORPLAN_PINS_EAST = fw_out m_axi_ar* m_axi_r* m_axi_aw* m_axi_w* m_axi_b* scan
 
 # power grid
 PDN_PIN_LAYER = M9
-PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 0.128 10.8 2.0 M8 1.6 0.32 25 5 M9 1.6 0.32 25 5
+# M8 and M9 at 12.5 um, so that a 20 um bump always covers two straps of
+# each rail; at 25 um R11 dropped 2.23% against the top's 1.8% share
+PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 0.128 10.8 2.0 M8 1.6 0.32 12.5 5 M9 1.6 0.32 12.5 5
 PDN_CONNECT = M2 M5 - M5 M6 - M6 M7 0.078 M7 M8 - M8 M9 0.114
 PDN_MACRO_CONNECT = M6 M7 0.078
 PDN_MACROS = fpc_slice
@@ -57,6 +59,8 @@ CTS_COLUMN_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 CTS_COLUMN_WIRE_BUFFER = BUFx12f_ASAP7_75t_SL
 CTS_COLUMN_WIRE_UM = 150
 CTS_COLUMN_TOLERANCE_PS = 2
+# the last of the delay buffers after the top's ring_clk mux, by size
+CTS_RING_TRIM_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The test phases' trunks run one row below clk's, and a mux group whose
 # phase 0 arrives early by more than this (both corners added) gets one more
 # delay buffer.
@@ -103,15 +107,18 @@ REPAIR_HOLD_BUFFER_PCT = 40
 ROUTE_LAYER_ADJUSTMENT = 0.25
 ROUTE_THREADS = 8
 
-# ECO on the routed top: hold in every mode with the clock gates' test
-# enables free, the test modes a corner a session, and a buffer at the
-# ports that met logic directly. The functional session runs first, so that
-# its repairs cannot take back the test modes' hold.
-ECO_SCRIPT = flow/eco_top.tcl
-ECO_MODES = func shift_slow shift_fast capture_slow capture_fast route
+# ECO on the routed top, the slice's script: functional repair with a buffer
+# at the ports that met logic directly, hold in each test mode a corner a
+# session, then routing of what they touched
+ECO_SCRIPT = flow/eco.tcl
+ECO_FILES = flow/spef_merge.py
+ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast reroute route
 ECO_THREADS = 8
 ECO_PORT_BUFFERS = m_axi_arready ring_in_valid ring_out_valid ring_rst_n
 ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
+ECO_SETUP_MARGIN_PS = 15
+ECO_SLEW_MARGIN_PCT = 10
+ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # GDS
 GDS_BLOCK_LEFS = build/fpc_slice/eco/fpc_slice.lef

@@ -89,7 +89,7 @@ elif args.level == "fpc_top":
         with open(bumps[net], "w") as file:
             for x, y in sites:
                 file.write(f"{x}, {y}, {BUMP_SIZE_UM}, {volts}\n")
-    print(f"     bumps every {BUMP_PITCH_UM} um for each rail by scripts/bumps.py, VSS offset by {BUMP_PITCH_UM // 2} um")
+    print(f"     {BUMP_SIZE_UM} um bumps, staggered, {BUMP_PITCH_UM} um apart for each rail, by scripts/bumps.py")
 else:
     print("     fed over the supply pins")
 

@@ -95,7 +95,7 @@ signed off.
 | `make slice-STAGE`, `make top-STAGE` | a level through a stage (`synth` to `gds`, see the flow document), databases in `build/LEVEL/` |
 | `make gds` | both levels to GDS, the slice's views included |
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` on each level, then flat timing, the netlist simulations and the figures; every step runs and the target fails if one failed |
-| `make slice-eco`, `make top-eco` | each level's ECO on its routed database (`flow/eco.tcl`, `flow/eco_top.tcl`), whose layout, views and netlists go to `build/LEVEL/eco/` |
+| `make slice-eco`, `make top-eco` | each level's ECO on its routed database (`flow/eco.tcl`), whose layout, views and netlists go to `build/LEVEL/eco/` |
 | `make netlist-bist`, `make netlist-scan` | the BIST through the ring and the 72-chain shift simulation on the final netlists |
 | `make netlist-capture`, `make netlist-capture-fault`, `make netlist-capture-coverage`, `make netlist-bist-fault` | scan capture through the memory wrappers' test registers on the slice netlist, the same with a stuck-at fault on a tag-compare net, stuck-at coverage of the compare and parity cone, and the BIST with a stuck memory cell, which it must report |
 | `make figures-slice`, `make figures-top` | the figures that sign-off does not measure (SLVT share, hold buffers over all modes, utilization and clocks, shift IR drop and the IR maps) |
