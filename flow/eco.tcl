@@ -190,6 +190,39 @@ proc remove_buffer {buffer} {
   }
 }
 
+# A cell put ahead of one load pin, by odb: insert_buffer after a resized
+# cell stops with EST-0104 once the SPEF is read. The cell stands at the pin
+# until legalization, and its net gets its estimate with the touched nets.
+proc insert_cell {master load name} {
+  set block [ord::get_db_block]
+  set net [$load getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType [$net getSigType]
+  lassign [$load getAvgXY] found x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $load disconnect
+  $load connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  return $cell
+}
+
+# hold buffers are numbered on from the resizer's
+proc next_hold_name {} {
+  if {![info exists ::hold_number]} {
+    set ::hold_number 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^hold(\d+)$} [$inst getName] -> number] && $number > $::hold_number} {
+        set ::hold_number $number
+      }
+    }
+  }
+  incr ::hold_number
+  return hold$::hold_number
+}
+
 # repair_timing -hold leaves an endpoint now and then (RSZ-0064), such as a
 # scan input that feeds a chain's first flop. Such a pin gets a delay cell
 # of its own, swapped for a slower one while it still fails. The cells are
@@ -220,10 +253,7 @@ proc mend_hold {} {
           continue
         }
       }
-      est::set_parasitics_src placement
-      set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] -location [pin_location $pin] \
-        -buffer_name hold -net_name hold_net]
-      dict set mended $name [sta::sta_to_db_inst $buffer]
+      dict set mended $name [insert_cell [lindex $cells 0] [sta::sta_to_db_pin $pin] [next_hold_name]]
     }
     legalize
     read_touched_estimates
@@ -273,11 +303,6 @@ proc try_masters {way cell masters} {
   $cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
 }
 
-proc pin_location {pin} {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-
 # Each way's clock buffer first takes the size that suits best. A way
 # still late then takes the buffer's feed from one level higher up the
 # tree, and a way still early gets a second buffer at its clock pin. Weak
@@ -303,11 +328,9 @@ proc trim_way_leads {} {
       step [format "pass %d: %s %.1f ps ahead of the mean flop, %.1f ps with %s" $pass $name $before $lead \
         [[[way_clock_buffer $way] getMaster] getName]]
       if {$lead > $::env(ECO_LEAD_MAX_PS) && ![dict exists $seconds $name]} {
-        set pin [way_clock_pin $way]
-        est::set_parasitics_src placement
-        set buffer [insert_buffer -buffer_cell [lindex $buffers 0] -load_pins $pin -location [pin_location $pin] \
-          -buffer_name way_clock_delay -net_name way_clock_delay_net]
-        dict set seconds $name [list $way [sta::sta_to_db_inst $buffer] $lead]
+        set pin [sta::sta_to_db_pin [way_clock_pin $way]]
+        set buffer [insert_cell [lindex $buffers 0] $pin [string map {[ _ ] _ . _ \\ {}} $name]_clock_delay]
+        dict set seconds $name [list $way $buffer $lead]
         incr edits
       } elseif {$lead < $::env(ECO_LEAD_MIN_PS) && ![dict exists $seconds $name]} {
         set clock_buffer [way_clock_buffer $way]
