@@ -548,9 +548,12 @@ edits touched get placement estimates written as SPEF and read in one file
 with the extracted nets that stand (``flow/spef_merge.py``). The new and
 resized cells are legalized with every other cell locked, and the round
 runs again, up to three times, while setup or hold fails on the legal
-places. Slew is repaired with a margin of 10% and setup with 15 ps, since
-sign-off's extraction read R13's slew up to 4% and its setup 8 ps worse
-than the flow's.
+places. Slew is repaired with a margin of 20% and setup with 25 ps. The
+nets that the edits touch are timed on placement estimates here and are
+routed afterwards: in R15's first ECO, with 10% and 15 ps, their global
+routes took 11 ps of setup and up to 14% of slew more than the estimates
+had, and sign-off found -1.2 ps on one clock-gate enable and eight pins at
+328 ps.
 
 repair_timing leaves an endpoint now and then (RSZ-0064): in R13 a scan
 input into a chain's first flop stayed at -22.9 ps through three rounds.
