@@ -548,12 +548,17 @@ edits touched get placement estimates written as SPEF and read in one file
 with the extracted nets that stand (``flow/spef_merge.py``). The new and
 resized cells are legalized with every other cell locked, and the round
 runs again, up to three times, while setup or hold fails on the legal
-places. Slew is repaired with a margin of 20% and setup with 25 ps. The
+places. Slew is repaired with a margin of 10% and setup with 15 ps. The
 nets that the edits touch are timed on placement estimates here and are
-routed afterwards: in R15's first ECO, with 10% and 15 ps, their global
-routes took 11 ps of setup and up to 14% of slew more than the estimates
-had, and sign-off found -1.2 ps on one clock-gate enable and eight pins at
-328 ps.
+routed afterwards, and their routes can take back what the repair gained.
+In R15a the repair reached +18.3 ps, the global routes of the touched nets
++2.9 ps, and sign-off -1.2 ps on one clock-gate enable, with eight pins at
+328 ps of slew that the flow's report after the global routes had listed.
+Margins of 25 ps and 20% (R15b) cleared the slew but touched 181 nets in
+place of 75, and the detailed routes of the enable path's nets left it at
+-33.7 ps, so the smaller margins stand. The cure is a repair on the global
+routes of the touched nets before they are routed, which the script does
+not have yet.
 
 repair_timing leaves an endpoint now and then (RSZ-0064): in R13 a scan
 input into a chain's first flop stayed at -22.9 ps through three rounds.

@@ -94,8 +94,8 @@ ECO_FILES = flow/spef_merge.py
 ECO_MODES = extract repair hold_shift hold_capture reroute route
 ECO_THREADS = 8
 ECO_FREE_TEST_PORTS = test_mode scan_en
-ECO_SETUP_MARGIN_PS = 25
-ECO_SLEW_MARGIN_PCT = 20
+ECO_SETUP_MARGIN_PS = 15
+ECO_SLEW_MARGIN_PCT = 10
 ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # way SRAM clock lead, set again on the extracted clock nets
 ECO_LEAD_MACRO = fakeram_256x128
