@@ -143,10 +143,12 @@ proc read_with_estimates {names source} {
   write_list $::eco/estimated_nets.txt [lsort -unique $names]
   estimate_parasitics -$source -spef_file $::eco/estimate.spef
   estimate_parasitics -$source
+  # with one corner loaded the estimate has no corner in its name
   foreach corner $::loaded_corners {
-    exec python3 flow/spef_merge.py $::eco/extracted.spef $::eco/estimated_nets.txt $::eco/estimate_$corner.spef $::eco/merged.spef
+    set estimate [expr {[llength $::loaded_corners] > 1 ? "$::eco/estimate_$corner.spef" : "$::eco/estimate.spef"}]
+    exec python3 flow/spef_merge.py $::eco/extracted.spef $::eco/estimated_nets.txt $estimate $::eco/merged.spef
     read_spef -corner $corner $::eco/merged.spef
-    file delete $::eco/merged.spef $::eco/estimate_$corner.spef
+    file delete $::eco/merged.spef $estimate
   }
 }
 
@@ -400,13 +402,27 @@ if {$::env(ECO_MODE) eq "extract"} {
   remove_fillers
   record_layout
 
-  # a buffer at each port that meets logic directly (ECO_PORT_BUFFERS)
+  # a buffer at each port that meets logic directly (ECO_PORT_BUFFERS),
+  # made by odb for the reason that insert_cell gives
   foreach name [expr {[info exists ::env(ECO_PORT_BUFFERS)] ? $::env(ECO_PORT_BUFFERS) : {}}] {
     set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)] port_buffer_$name]
+    set output [odb::dbNet_create $block port_buffer_net_$name]
     set bbox [$bterm getBBox]
-    insert_buffer -net [get_nets [string map {\\ ""} [[$bterm getNet] getName]]] -buffer_cell $::env(ECO_PORT_BUFFER) \
-      -location [list [expr {[$bbox xCenter] / 1000.0}] [expr {[$bbox yCenter] / 1000.0}]] \
-      -buffer_name port_buffer_$name -net_name port_buffer_net_$name
+    $buffer setLocation [$bbox xCenter] [$bbox yCenter]
+    $buffer setPlacementStatus PLACED
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    } else {
+      $bterm disconnect
+      $bterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
   }
 
   # Hold buffers on failing setup paths are taken out, and hold repair below

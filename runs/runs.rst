@@ -36,6 +36,15 @@ R11   fpc_top      8f0f549  tree corrected,      +23.1     0        -65.4       
 R13   fpc_slice    58ed459  closure flow, ECO on -1.5      -2.9     -20.6       none       0     10,241
                             touched nets,
                             sign-off (extracted)
+R15a  fpc_slice    784042d  frozen outline, ECO  -1.2      -1.2     +7.7        none       0     10,241
+                            in six sessions,
+                            sign-off (extracted)
+R15b  fpc_slice    cfc44ee  ECO margins 25 ps    -33.7     -299.4   n/a         none       0     10,241
+                            and 20%, sign-off
+                            slack only
+R16   fpc_top      0548c3a  trial on R13's       -25.4     -107.5   +10.0       n/a        118   4,342
+                            views, routed, ECO
+                            repairs (estimates)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -57,3 +66,10 @@ over the two missing setup endpoints, hold is one scan input in the test
 modes); its global routes had no overflow. The DRC column counts the
 detailed router's own violations. R08 ran on a working tree whose ECO
 script was not committed as run, so its figures cannot be rebuilt.
+R15a's are sign-off's over every mode; synthesis to global routing ran on
+commit 0548c3a and the ECO on 784042d. Commit 094844f has the same
+settings; its rebuild's ECO touched the same 40 cells and 75 nets, and its
+routing had not ended at this landing. R15b's are from
+a sign-off run stopped after its timing checks. R16's are the flow's own
+after its ECO's repairs, on placement estimates for the touched nets; its
+routing ended with 118 violations.

@@ -10,27 +10,27 @@ is ASAP7 and the core clock is 900 MHz. The slice (`fpc_slice`) is a hardened
 partition with six SRAM macros; the top (`fpc_top`) places eight of them about
 a horizontal spine.
 
-![slice after its ECO](runs/img/slice_r13_eco.png)
+![slice after its ECO](runs/img/slice_r15_eco.png)
 
-The slice after its ECO (run R13): way SRAMs and register files in blue,
+The slice after its ECO (run R15a): way SRAMs and register files in blue,
 flops orange, other cells grey.
 
-**Status: not signed off.** The slice was rebuilt with the closure flow
-(R13, commit 58ed459): its tree takes out the delay chains ahead of clock
-gates and balances the gates itself, its chains are stitched in clock order,
-the pre-route repair sees the test modes' gated flops, and its ECO repairs
-on extracted parasitics and routes only what it touched. Sign-off of R13
-passes setup and hold in every mode and corner but for 2 setup endpoints
-(-1.5 ps) and 1 hold endpoint (-20.6 ps), and passes clock-pin slew, DRC,
-LVS and equivalence; its hold buffers fell from 9.01% to 3.90% of cell area
-over all modes. Its die came out 0.35% over the frozen outline, which the
-floorplan keeps from commit b999b10 on, so the slice is to be built again.
-The top (R11) still stands on R08's slice views and must be rebuilt on the
-next slice's; its sign-off IR check now takes the bump plan as its sources
-and fails. The open items are in `signoff/pending` and below. The RTL was
-frozen at commit f00bf86; the changes since, each with its reason, are
-listed in the specification (RTL freeze). Every figure below names its run,
-and each run record gives its commit.
+**Status: not signed off.** The slice was rebuilt on its frozen outline
+(R15a: synthesis to global routing on commit 0548c3a, the ECO on commit
+784042d, whose settings commit 094844f restores). Its sign-off passes every
+check but three: setup misses by 1.2 ps on one clock-gate enable driven from
+the registered request ID, eight data pins reach 328 ps of slew against
+320 ps at the fast corner, and the static IR drop is 0.668% against the
+slice's 0.6% share. Hold is met in every mode and corner, and the clock
+checks (clock-pin slew and port-register skew), DRC, LVS, equivalence,
+crossings, the rtl check and the die goal now pass. The top still stands
+at R11 on R08's slice views; a trial on R13's views (R16) tried the ring
+clock balance and the ECO script that now serves both levels, and found
+what the top's next build must change. The open items are in
+`signoff/pending` and below. The RTL was frozen at commit f00bf86; the
+changes since, each with its reason, are listed in the specification (RTL
+freeze). Every figure below names its run, and each run record gives its
+commit.
 
 ## Targets and results
 
@@ -41,21 +41,21 @@ and each run record gives its commit.
 | slice cells (synthesis) | 48,000 bar, 24,000 estimate | 33,814 | R13 |
 | top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 27,162 | R07 |
 | miss-status entries | 12 to 20 | 12 | R01 |
-| slice setup, slow corner, sign-off | 0 | -1.5 ps on 2 endpoints (R08 -174.7 ps on 75) | R13 |
-| slice hold, every mode and corner, sign-off | 0 | -20.6 ps on 1 endpoint, `scan_in[7]` in the test modes (R08 -33.6 ps on 20) | R13 |
+| slice setup, slow corner, sign-off | 0 | -1.2 ps on 1 endpoint (R13 -1.5 ps on 2, R08 -174.7 ps on 75) | R15a |
+| slice hold, every mode and corner, sign-off | 0 | met (R13 -20.6 ps on 1, R08 -33.6 ps on 20) | R15a |
 | top setup and hold, sign-off on the slice's Liberty view | 0 | setup met; hold func -11.0 ps (60 endpoints, fast corner), shift and capture -65.4 ps (up to 53) | R11 |
 | top and slices, flat timing in OpenSTA, nothing untimed | 0 | func setup -174.7 ps inside the slices; hold func -33.6 ps (fast); shift and capture -55.4 ps from the top into the slices | R08 and R11, flat run |
-| detailed-routing violations | 0 | slice 0, top 0 | R13, R11 |
-| DRC, LVS, equivalence | sign-off | passed at both levels | R13, R11 |
-| slice die | 20,650 um2 (181.008 x 113.94 um) | 20,722 um2 (181.44 x 114.21 um) | R13 |
-| slice macro clocks ahead of the flops | 40 to 50 ps | 28.9, 53.2, 42.4 and 67.8 ps (routed, estimated) | R13 |
-| clock-pin slew, typical corner | 60 ps | slice passes; top 150.1 ps (45 of 10,192 pins over) | R13, R11 |
-| port-register skew | 55.6 ps | slice 60.4 ps on 3 of 1,789; top 66.4 ps on 439 of 1,287 | R13, R11 |
-| data-pin slew | 320 ps | slice 382 ps, 64 pins (slow); top 455 ps, 61 pins | R13, R11 |
-| hold buffers, all modes together | under 8% of cell area | slice 3.90%; top 9.64% | R13, R11 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.72% (VDD) at the waiting-list register file (R06 2.37%); top from the bump plan 3.94% (VSS) functional, 1.027% shift; top and slice in shift 1.784% at 1.25 times the load | R13, R11 |
-| SLVT share | at most 32% of cells | slice 14.7%, top 3.7% (routed) | R13, R11 |
-| slice utilization and aspect | 54%, 1.6:1 | 57.1% routed, 1.600 | R13 |
+| detailed-routing violations | 0 | slice 0, top 0 | R15a, R11 |
+| DRC, LVS, equivalence | sign-off | passed at both levels | R15a, R11 |
+| slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R15a |
+| slice macro clocks ahead of the flops | 40 to 50 ps | 51.8, 43.9, 59.5 and 58.7 ps (sign-off's parasitics) | R15a |
+| clock-pin slew, typical corner | 60 ps | slice passes; top 150.1 ps (45 of 10,192 pins over) | R15a, R11 |
+| port-register skew | 55.6 ps | slice passes; top 66.4 ps on 439 of 1,287 | R15a, R11 |
+| data-pin slew | 320 ps | slice 328 ps, 8 pins (fast); top 455 ps, 61 pins | R15a, R11 |
+| hold buffers, all modes together | under 8% of cell area | slice 2.96%; top 9.64% | R15a, R11 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.668% (VSS) beside the LRU register file (R13 0.717%, R06 2.37%); top on the staggered bump array 2.23% (VSS) functional on R11's grid, 1.38% with M8 and M9 at 12.5 um (an estimate on R11 with its grid rebuilt) | R15a, R11 |
+| SLVT share | at most 32% of cells | slice 15.0%, top 3.7% (routed) | R15a, R11 |
+| slice utilization and aspect | 54%, 1.6:1 | 57.0% routed, 1.589 | R15a |
 | top channels | at most 12 um | 4.32 um | R03 |
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
 | scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 4,366 of 4,368 test-path faults detected | R08 |
@@ -112,30 +112,24 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* The slice again from its floorplan, on the frozen outline (commit
-  b999b10) and with the two-flop synchronizer's registers named as its
-  synthesis body holds them, the last cause of the rtl check's 211
-  differing registers. Its remaining misses at R13 are small: setup -1.5 ps
-  from `u_core.r_id_q[0]` into a clock gate's enable, hold -20.6 ps from
-  `scan_in[7]`, which the ECO's hold repair left in each of its rounds, 64
-  data pins up to 382 ps of slew that the ECO's repair left within the
-  limit on the flow's own extraction, port skew of 60.4 ps on three gated
-  registers, and IR drop of 0.72% at the waiting-list register file against
-  0.6%. The way macros' leads drift after routing (28.9 to 67.8 ps).
-* The top on that slice's views. Its tree script now places the test
-  clock controller at the west edge, builds the phase nets as clock nets,
-  leads port registers by 15 ps from the mean and solves each column's
-  delay for both corners; a trial to global routing on R08's views (R14)
-  brought phase 0 within 7 ps of `clk` at every column mux (R11 up to
-  239 ps), port skew to 38.8 ps with none over, and hold buffers to 7.28%,
-  but left columns 0 and 3 at 12.3 and 11.0 ps from the top's mean against
-  10 ps. Still to do: give each slice's `ring_clk` pin the test phase with
-  its `clk` pin (flat timing found it 90 to 114 ps early in R11, R14's
-  ring muxes of columns 0 and 1 are 10 to 14 ps late), route, ECO and sign
-  off. Its outline is to be the frozen 741.042 x 300.78 um.
-* The top's IR drop with sign-off fed from the bump plan: 3.82% (VDD) and
-  3.94% (VSS) on R11 against 1.8%, worst at the west edge, about 49 um from
-  the nearest VSS bump. The bump plan or the top's grid must change.
+* The slice's last setup miss, -1.2 ps from `u_core.r_id_q[2]` into a
+  clock gate's enable. It has had three ECO margins (R13, R15a, R15b). The
+  ECO times the touched nets on placement estimates and routes them
+  afterwards, which took back 15 ps in R15a, so the ECO needs a repair on
+  the touched nets' global routes before detailed routing; the path is
+  decode logic, and pre-decoding the registered ID by location in the RTL
+  is the next attempt after that. The same repair would catch the eight
+  slew pins, which the flow's own report after those global routes listed.
+* The slice's IR drop at the LRU register file's north-west corner (0.668%
+  against 0.6%), and the way SRAMs' leads, which routing moved by 4 to
+  14 ps after the ECO set them.
+* The top on the next slice's views, with the ring clock balance, the
+  top's M8 and M9 straps at 12.5 um and the bumps as pads. The R16 trial
+  found that the top's M5 supply straps end beside the northern slices' M5
+  pins (118 routing violations that did not clear), and that the ECO's
+  test-mode hold sessions took functional setup to -25.4 ps, so the ECO
+  needs a last functional setup session. Then route, ECO, sign-off and
+  flat timing. Its outline is to be the frozen 741.042 x 300.78 um.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
