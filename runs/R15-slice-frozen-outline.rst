@@ -7,8 +7,10 @@ freeze (181.008 x 113.94 um), with ``make slice-grt``, ``make slice-eco``,
 slice-logic_netlist``, and signed off with ``signoff run -j 8
 signoff/fpc_slice.toml --record``. Synthesis to global routing ran on the
 flow of commit 0548c3a. The ECO ran twice on the same routed layout: R15a on
-commit 784042d, R15b on commit cfc44ee, which only raised its margins. The
-top was not built on it.
+commit 784042d, R15b on commit cfc44ee, which only raised its margins.
+Commit 094844f set them back, and its rebuild of the ECO gave a routed DEF
+equal byte for byte to the one that R15a's sign-off read. The top was not
+built on it.
 
 Changes
 -------

@@ -68,8 +68,8 @@ detailed router's own violations. R08 ran on a working tree whose ECO
 script was not committed as run, so its figures cannot be rebuilt.
 R15a's are sign-off's over every mode; synthesis to global routing ran on
 commit 0548c3a and the ECO on 784042d. Commit 094844f has the same
-settings; its rebuild's ECO touched the same 40 cells and 75 nets, and its
-routing had not ended at this landing. R15b's are from
+settings; its rebuild's ECO touched the same 40 cells and 75 nets, and the
+routed DEF came out byte for byte the one that R15a's sign-off read. R15b's are from
 a sign-off run stopped after its timing checks. R16's are the flow's own
 after its ECO's repairs, on placement estimates for the touched nets; its
 routing ended with 118 violations.
