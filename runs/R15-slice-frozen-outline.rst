@@ -36,13 +36,11 @@ The routed layout, extracted by the flow, had setup +18.3 ps after the
 first round and hold met in every mode. The way SRAMs were clocked 77.8 to
 90.5 ps ahead of the mean flop on the extracted clock nets, against 40 to
 50 ps; the tree stage had put them at 28.8 to 40.3 ps on placement
-estimates.
+estimates. From the ECO's log on commit 094844f::
 
-::
-
-   eco 306 s: pass 1: g_way[0].u_way_ram.u_macro 90.5 ps ahead of the mean flop, 64.6 ps with BUFx4f_ASAP7_75t_R
-   eco 433 s: g_way[0].u_way_ram.u_macro clocked 47.7 ps ahead of the mean flop
-   eco 434 s: g_way[3].u_way_ram.u_macro clocked 45.1 ps ahead of the mean flop
+   eco 268 s: pass 1: g_way[0].u_way_ram.u_macro 90.5 ps ahead of the mean flop, 64.6 ps with BUFx4f_ASAP7_75t_R
+   eco 354 s: g_way[0].u_way_ram.u_macro clocked 47.7 ps ahead of the mean flop
+   eco 354 s: g_way[3].u_way_ram.u_macro clocked 45.1 ps ahead of the mean flop
 
 R15a's first start stopped with EST-0104 when insert_buffer followed a
 resized clock buffer; the cells ahead of a pin are now made by odb.
