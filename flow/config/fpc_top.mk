@@ -35,7 +35,10 @@ PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 0.128 10.8 
 PDN_CONNECT = M2 M5 - M5 M6 - M6 M7 0.078 M7 M8 - M8 M9 0.114
 PDN_MACRO_CONNECT = M6 M7 0.078
 PDN_MACROS = fpc_slice
-PDN_MACRO_HALO_UM = 0
+# The core straps stop 1 um short of the slices. Ending at the slice edge,
+# the M5 straps of R16 sat beside the slices' M5 pins, and routing kept 118
+# spacing violations there.
+PDN_MACRO_HALO_UM = 1.0
 
 # placement
 PLACE_BLOCK_LIBS = build/fpc_slice/eco/fpc_slice_slow.lib build/fpc_slice/eco/fpc_slice_fast.lib
