@@ -92,6 +92,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A macro's buffer switches every cycle into a large pin. Placed at the pin,
+# it lands at the end of a row cut short by the macro's halo, and its
+# current runs along some um of M1 and M2 rail to the nearest strap (4.7 mV
+# at the LRU file's buffer in R15a). It stands under the nearest pair of M5
+# straps that crosses a row beside the pin instead.
+proc strap_centers {name} {
+  set centers {}
+  foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > [$wire getDX]} {
+        lappend centers [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer -unique $centers]
+}
+
+# the middle of each VDD strap and the VSS strap nearest to it
+set strap_pairs {}
+set ground [strap_centers VSS]
+foreach power [strap_centers VDD] {
+  set pair [lindex $ground 0]
+  foreach center $ground {
+    if {abs($center - $power) < abs($pair - $power)} {
+      set pair $center
+    }
+  }
+  lappend strap_pairs [expr {($power + $pair) / 2}]
+}
+
+proc strap_site {x y width} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($row_y - $y) > 2000} {
+      continue
+    }
+    foreach center $::strap_pairs {
+      if {$center - $width >= [$box xMin] && $center + $width <= [$box xMax]} {
+        set cost [expr {abs($center - $x) + abs($row_y - $y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost [expr {$center - $width / 2}] [$box yMin]]
+        }
+      }
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 set buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
 set macros [lsort -unique [lmap pin $macro_clock_pins {sta::sta_to_db_inst [$pin instance]}]]
 foreach macro $macros {
@@ -106,8 +156,10 @@ foreach macro $macros {
       $iterm connect $net
     }
   }
+  lassign [strap_site $x $y [$buffer_master getWidth]] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  puts [format "%s at (%.2f, %.2f) um" [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   set macro_buffer($macro) $buffer
   set fixed($macro) 25.0
 }

@@ -94,9 +94,10 @@ proc record_layout {} {
   }
 }
 
+set rerouted {}
 proc save_state {} {
   set channel [open $::eco/state.tcl w]
-  foreach name {before_insts before_nets edited} {
+  foreach name {before_insts before_nets edited rerouted} {
     puts $channel [list set ::$name [set ::$name]]
   }
   close $channel
@@ -138,23 +139,127 @@ proc touched_nets {changed} {
 
 # A SPEF read drops the parasitics of every net that it lacks, so the
 # estimates of the touched nets are written as SPEF and read in one file
-# with the extracted nets that stand.
-proc read_with_estimates {names source} {
-  write_list $::eco/estimated_nets.txt [lsort -unique $names]
-  estimate_parasitics -$source -spef_file $::eco/estimate.spef
-  estimate_parasitics -$source
-  # with one corner loaded the estimate has no corner in its name
+# with the extracted nets that stand. Nets with global routes of their own
+# (routed_terms, while their pins stay as routed) take the routes' estimates,
+# the others placement estimates.
+set routed_terms [dict create]
+
+proc read_with_estimates {placed routed} {
+  set sources {}
+  foreach {source names} [list global_routing $routed placement $placed] {
+    if {[llength $names]} {
+      write_list $::eco/estimated_$source.txt [lsort -unique $names]
+      estimate_parasitics -$source -spef_file $::eco/estimate_$source.spef
+      lappend sources $source
+    }
+  }
+  estimate_parasitics -placement
   foreach corner $::loaded_corners {
-    set estimate [expr {[llength $::loaded_corners] > 1 ? "$::eco/estimate_$corner.spef" : "$::eco/estimate.spef"}]
-    exec python3 flow/spef_merge.py $::eco/extracted.spef $::eco/estimated_nets.txt $estimate $::eco/merged.spef
-    read_spef -corner $corner $::eco/merged.spef
-    file delete $::eco/merged.spef $estimate
+    set merged $::eco/extracted.spef
+    foreach source $sources {
+      # with one corner loaded the estimate has no corner in its name
+      set estimate [expr {[llength $::loaded_corners] > 1 ? "$::eco/estimate_${source}_$corner.spef" : "$::eco/estimate_$source.spef"}]
+      exec python3 flow/spef_merge.py $merged $::eco/estimated_$source.txt $estimate $::eco/merged_$source.spef
+      set merged $::eco/merged_$source.spef
+    }
+    read_spef -corner $corner $merged
+  }
+  foreach source $sources {
+    file delete $::eco/merged_$source.spef {*}[glob -nocomplain $::eco/estimate_$source*.spef]
   }
 }
 
 proc read_touched_estimates {} {
-  set names [lmap net [touched_nets [changed_cells]] {$net getName}]
-  read_with_estimates [concat $names $::edited] placement
+  set names [concat [lmap net [touched_nets [changed_cells]] {$net getName}] $::edited [dict keys $::routed_terms]]
+  set placed {}
+  set routed {}
+  foreach name [lsort -unique $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [dict exists $::routed_terms $name] && [dict get $::routed_terms $name] eq [net_terms $net]} {
+      lappend routed $name
+    } else {
+      lappend placed $name
+    }
+  }
+  read_with_estimates $placed $routed
+}
+
+# slew and load, setup, then hold with the test ports free, and the edits
+# timed again on their legal places
+proc repair_all {setup_margin args} {
+  est::set_parasitics_src placement
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$args
+  free_test_ports 1
+  unset_dont_use $::env(REPAIR_HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS) -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PCT)
+  set_dont_use $::env(REPAIR_HOLD_DELAY_CELLS)
+  free_test_ports 0
+  legalize
+  read_touched_estimates
+}
+
+# A net over its slew or load limit has the farther half of its loads,
+# by distance from the driver, moved behind a buffer (ECO_SPLIT_BUFFER) at
+# their centre.
+proc split_slew_nets {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  set number 0
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+      }
+    }
+    if {[llength $loads] < 4} {
+      continue
+    }
+    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sx 0
+    set sy 0
+    foreach load $far {
+      incr sx [lindex $load 2]
+      incr sy [lindex $load 3]
+    }
+    while {[$block findInst split_buffer_$number] ne "NULL"} {
+      incr number
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SPLIT_BUFFER)] split_buffer_$number]
+    set output [odb::dbNet_create $block split_buffer_net_$number]
+    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    foreach load $far {
+      [lindex $load 1] disconnect
+      [lindex $load 1] connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend ::edited $name
+    step "[llength $far] of [llength $loads] loads of $name behind [$buffer getName]"
+  }
 }
 
 # only new and resized cells move
@@ -315,6 +420,14 @@ proc way_clock_buffer {way} {
   return [[[[sta::sta_to_db_pin [way_clock_pin $way]] getNet] getFirstOutput] getInst]
 }
 
+proc report_way_leads {} {
+  if {[info exists ::env(ECO_LEAD_MACRO)]} {
+    foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
+      step [format "%s clocked %.1f ps ahead of the mean flop" [get_full_name $way] [way_lead $way]]
+    }
+  }
+}
+
 proc trim_way_leads {} {
   set ways [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"]
   set buffers $::env(ECO_LEAD_BUFFERS)
@@ -331,7 +444,11 @@ proc trim_way_leads {} {
         [[[way_clock_buffer $way] getMaster] getName]]
       if {$lead > $::env(ECO_LEAD_MAX_PS) && ![dict exists $seconds $name]} {
         set pin [sta::sta_to_db_pin [way_clock_pin $way]]
-        set buffer [insert_cell [lindex $buffers 0] $pin [string map {[ _ ] _ . _ \\ {}} $name]_clock_delay]
+        set delay_name [string map {[ _ ] _ . _ \\ {}} $name]_clock_delay
+        while {[[ord::get_db_block] findInst $delay_name] ne "NULL"} {
+          append delay_name _next
+        }
+        set buffer [insert_cell [lindex $buffers 0] $pin $delay_name]
         dict set seconds $name [list $way $buffer $lead]
         incr edits
       } elseif {$lead < $::env(ECO_LEAD_MIN_PS) && ![dict exists $seconds $name]} {
@@ -450,16 +567,7 @@ if {$::env(ECO_MODE) eq "extract"} {
   # between this extraction and sign-off's (8 ps of setup and 4% of slew
   # on R13).
   for {set round 1} {$round <= 3} {incr round} {
-    est::set_parasitics_src placement
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100
-    free_test_ports 1
-    unset_dont_use $::env(REPAIR_HOLD_DELAY_CELLS)
-    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS) -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PCT)
-    set_dont_use $::env(REPAIR_HOLD_DELAY_CELLS)
-    free_test_ports 0
-    legalize
-    read_touched_estimates
+    repair_all $::env(ECO_SETUP_MARGIN_PS)
     set setup [sta::worst_slack_cmd max]
     set hold [worst_hold_all_modes]
     step [format "round %d: setup %.1f ps, hold %.1f ps over every mode" $round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
@@ -497,7 +605,7 @@ if {$::env(ECO_MODE) eq "extract"} {
   report_slacks "$mode, after its hold repair"
   save_state
   write_db $eco/repaired.odb
-} elseif {$::env(ECO_MODE) eq "reroute"} {
+} elseif {$::env(ECO_MODE) in {reroute_repair reroute}} {
   read_layout $eco/repaired.odb
   source $eco/state.tcl
   set block [ord::get_db_block]
@@ -532,8 +640,9 @@ if {$::env(ECO_MODE) eq "extract"} {
   set_global_routing_layer_adjustment $::env(PLACE_MIN_LAYER)-$::env(PLACE_MAX_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
   global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $eco/congestion.rpt -verbose
 
-  # a net whose guides the router changed is routed again too
-  set rerouted [lmap net $touched {$net getName}]
+  # A net whose guides the router changed is routed again too, as is every
+  # net that an earlier session of this kind took the wires from.
+  set rerouted [lsort -unique [concat [lmap net $touched {$net getName}] $rerouted]]
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] ni {POWER GROUND} && $name ni $rerouted
@@ -544,15 +653,63 @@ if {$::env(ECO_MODE) eq "extract"} {
       lappend rerouted $name
     }
   }
-  write_list $eco/rerouted_nets.txt $rerouted
   step "nets to route again: [llength $rerouted]"
-
-  read_with_estimates $rerouted global_routing
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set routed_terms $name [net_terms $net]
+    }
+  }
+  read_touched_estimates
   report_slacks "rerouted nets on their global routes, the rest extracted"
-  step [format "hold over every mode: %.1f ps" [expr {[worst_hold_all_modes] * 1e12}]]
-  report_check_types -max_slew -max_capacitance -violators > $eco/pre_route_slew.rpt
-  report_design_area
-  write_db $eco/pre_route.odb
+  report_way_leads
+  set setup [sta::worst_slack_cmd max]
+  set hold [worst_hold_all_modes]
+  set slew [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  step [format "setup %.1f ps, hold %.1f ps over every mode, %d slew or load violations" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew]
+
+  # The touched nets are repaired again on their global routes, since a
+  # repair judged on placement estimates lost 10 to 35 ps on the routes'
+  # detours (R15a, R15b). Buffers are kept, because the test modes' hold
+  # buffers are among them. The resizer buffers a net on its own estimate,
+  # shorter than the route, so it left a 36-pin net's loads at 328 ps
+  # (R15a) even with a 20% margin, and a net over its slew or load limit on
+  # its route is split first. Global routing again in the same session, or
+  # incrementally under the resizer, stopped with signal 11, so the nets
+  # that this repair touches are routed globally by the next session.
+  if {$::env(ECO_MODE) eq "reroute_repair"} {
+    if {$setup < $::env(ECO_ROUTE_SETUP_MARGIN_PS) * 1e-12 || $hold < 0 || $slew > 0} {
+      est::set_parasitics_src placement
+      split_slew_nets
+      legalize
+      read_touched_estimates
+      repair_all $::env(ECO_ROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
+      report_slacks "repaired on the global routes, new edits on placement estimates"
+    }
+
+    # a way SRAM outside its lead window on the global routes is set again
+    if {[info exists ::env(ECO_LEAD_MACRO)]} {
+      set outside 0
+      foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
+        set lead [way_lead $way]
+        if {$lead < $::env(ECO_LEAD_MIN_PS) || $lead > $::env(ECO_LEAD_MAX_PS)} {
+          incr outside
+        }
+      }
+      if {$outside} {
+        trim_way_leads
+        report_slacks "way leads set again"
+      }
+    }
+    save_state
+    write_db $eco/repaired.odb
+  } else {
+    write_list $eco/rerouted_nets.txt $rerouted
+    report_check_types -max_slew -max_capacitance -violators > $eco/pre_route_slew.rpt
+    report_design_area
+    write_db $eco/pre_route.odb
+  }
 } elseif {$::env(ECO_MODE) eq "route"} {
   read_layout $eco/pre_route.odb
   set block [ord::get_db_block]
@@ -605,5 +762,5 @@ if {$::env(ECO_MODE) eq "extract"} {
   write_def $eco/final.def
   write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $eco/final.v
 } else {
-  error "ECO_MODE is extract, repair or route, not $::env(ECO_MODE)"
+  error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute or route, not $::env(ECO_MODE)"
 }

@@ -1,10 +1,14 @@
 include = "signoff/fpc_slice.limits.toml"
 design = "designs/fpc_slice.json"
 
+# the build folder, which a trial layout can replace with -D layout=FOLDER
+[vars]
+layout = "build/fpc_slice"
+
 [files]
-synth = "build/fpc_slice/1_synth.v"
-odb = "build/fpc_slice/eco/final.odb"
-gds = "build/fpc_slice/eco/final.gds"
+synth = "$layout/1_synth.v"
+odb = "$layout/eco/final.odb"
+gds = "$layout/eco/final.gds"
 
 [[mode]]
 name = "func"

@@ -91,11 +91,16 @@ ECO_SCRIPT = flow/eco.tcl
 ECO_FILES = flow/spef_merge.py
 # functional repair on the extracted layout, hold in each test mode, global
 # and then detailed routing of what they touched
-ECO_MODES = extract repair hold_shift hold_capture reroute route
+ECO_MODES = extract repair hold_shift hold_capture reroute_repair reroute route
 ECO_THREADS = 8
 ECO_FREE_TEST_PORTS = test_mode scan_en
 ECO_SETUP_MARGIN_PS = 15
 ECO_SLEW_MARGIN_PCT = 10
+# the setup margin of the repair on the touched nets' global routes, which
+# came within 4 ps of sign-off's extraction on R15a
+ECO_ROUTE_SETUP_MARGIN_PS = 10
+# the buffer that takes the farther loads of a net over its slew limit on its route
+ECO_SPLIT_BUFFER = BUFx8_ASAP7_75t_R
 ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # way SRAM clock lead, set again on the extracted clock nets
 ECO_LEAD_MACRO = fakeram_256x128

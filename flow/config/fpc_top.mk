@@ -115,12 +115,17 @@ ROUTE_THREADS = 8
 # session, then routing of what they touched
 ECO_SCRIPT = flow/eco.tcl
 ECO_FILES = flow/spef_merge.py
-ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast reroute route
+ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast reroute_repair reroute route
 ECO_THREADS = 8
 ECO_PORT_BUFFERS = m_axi_arready ring_in_valid ring_out_valid ring_rst_n
 ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 ECO_SETUP_MARGIN_PS = 15
 ECO_SLEW_MARGIN_PCT = 10
+# the setup margin of the repair on the touched nets' global routes, which
+# came within 4 ps of sign-off's extraction on R15a
+ECO_ROUTE_SETUP_MARGIN_PS = 10
+# the buffer that takes the farther loads of a net over its slew limit on its route
+ECO_SPLIT_BUFFER = BUFx8_ASAP7_75t_R
 ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # GDS
