@@ -119,7 +119,10 @@ sites. The specification's first estimate was
 about 740 x 300 um. Top signals route up to M7. The grid adds M7 straps
 (0.544 um at 10.8 um) that meet the slices' M6 pins, and M8 and M9 straps
 (1.6 um at 12.5 um, which R11 had at 25 um and dropped 2.23% against 1.8%).
-The M9 straps are the top's supply pins.
+The M9 straps are the top's supply pins. The core straps stop 1 um short of
+each slice. Ending at the slice's edge, the M5 straps of R16 lay beside the
+northern slices' M5 pins along the whole edge, and detailed routing kept 118
+spacing and short violations there.
 
 Clocking and constraints
 ------------------------
@@ -430,7 +433,12 @@ gets a buffer of its own at its clock pins, fed from the tree net whose
 arrival puts the macro 45 ps ahead of the mean flop. The way SRAMs need 50 ps
 of hold on every input, and the read cycle gains the same time. The delay from
 the feed to the macro is measured and the choice made again, four times, and
-the best choice is kept for each macro.
+the best choice is kept for each macro. The buffer stands under the
+nearest pair of M5 straps that crosses a row beside the macro's pin, not at
+the pin. At the pin it landed at the end of a row that the macro's halo cuts
+short, 4.2 um of M1 and M2 rail from the nearest via, and the LRU file's
+buffer, which switches every cycle into both of the file's clock pins,
+dropped 4.7 mV there (0.67%, the slice's worst point in R15a).
 
 The slice's leaf clusters are at most 20 um across and 16 sinks. A clock
 gate's flops lie scattered among the other miss-status entries' flops, and
@@ -533,7 +541,7 @@ than its buffers.
 ECO on the routed slice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco.tcl`` runs in six sessions (``ECO_MODES``). The first
+``flow/eco.tcl`` runs in eight sessions (``ECO_MODES``). The first
 extracts the routed slice with the kit's rules and writes the SPEF. With
 the extraction in the same session as the routing, the detailed router
 kept none of the standing wires and met about two million violations in
@@ -556,9 +564,8 @@ In R15a the repair reached +18.3 ps, the global routes of the touched nets
 328 ps of slew that the flow's report after the global routes had listed.
 Margins of 25 ps and 20% (R15b) cleared the slew but touched 181 nets in
 place of 75, and the detailed routes of the enable path's nets left it at
--33.7 ps, so the smaller margins stand. The cure is a repair on the global
-routes of the touched nets before they are routed, which the script does
-not have yet.
+-33.7 ps, so the smaller margins stand, and the touched nets are repaired
+again on their global routes (below).
 
 repair_timing leaves an endpoint now and then (RSZ-0064): in R13 a scan
 input into a chain's first flop stayed at -22.9 ps through three rounds.
@@ -585,7 +592,30 @@ does. The sessions hand the layout before the edits on in
 
 The fifth gives the touched nets global routes of their own, after
 their wires are taken off; incremental global routing had stopped repair
-with GRT-0703. The sixth routes what has no wire. The nets on scan-enable
+with GRT-0703. The touched nets are timed on the routes' estimates, with
+the rest extracted, and repaired again there with a setup margin of 10 ps
+(``ECO_ROUTE_SETUP_MARGIN_PS``), without taking out buffers, since the test
+modes' hold buffers are among them, and hold with the test ports free. The
+resizer buffers a net on its own estimate, which is shorter than a route
+around congestion, and with a 20% margin it still left the 36-pin net of
+R15a at 328 ps on its loads. A net over its slew or load limit on its
+route therefore has the farther half of its loads moved behind a buffer
+(``ECO_SPLIT_BUFFER``) first, unless it is a clock net. A clock gate whose
+enable still misses takes the SLVT cell of its size, which has the same
+footprint: the resizer leaves clock gates alone, and the miss-status
+entries' gates ask for 68 to 77 ps of setup at the slow corner on an
+enable launched from a flop clocked about 150 ps after the gate. A way SRAM
+outside its lead window on the routes is set again before the repair, so
+that the repair times the clocks as they stay. On a copy of R15a's
+repaired layout the touched nets went from +2.9 ps and eight slew
+violations to +12.4 ps and none on their global routes, with hold at
++10.1 ps. The sixth session does the same once more on what the fifth
+touched, since a second global routing in one session, and incremental
+global routing under the resizer, both stopped with signal 11; in R17 the
+first round left -6.1 ps on the global routes and the second +11.5 ps. The
+seventh routes globally what the sixth touched and writes the layout for
+detailed routing, and the eighth routes what has no wire. The nets on
+scan-enable
 pins are routed again from the start, since the router found no access
 point on such pins of nets that kept their wires (DRT-1231), and a pin
 that still has none puts its net back in the queue.
@@ -603,7 +633,10 @@ test ports held by the constraints, and first puts a buffer at each port
 that met logic directly (``ECO_PORT_BUFFERS``). R10 and R11 routed every
 net of the top again after the repairs, with a script of the top's own,
 and sign-off then found -65.4 ps of test-mode hold that the sessions had
-repaired to +10 ps.
+repaired to +10 ps. In R16 the test modes' hold repairs took functional
+setup to -25.4 ps on placement estimates, since each sees only its own
+mode's 100 MHz setup. The repair on the global routes, after them, is the
+functional setup repair that comes last.
 
 Checks
 ------

@@ -201,7 +201,8 @@ proc repair_all {setup_margin args} {
 
 # A net over its slew or load limit has the farther half of its loads,
 # by distance from the driver, moved behind a buffer (ECO_SPLIT_BUFFER) at
-# their centre.
+# their centre. Clock nets are left to the tree: in R18 a split put half of
+# a lockup latch column's clock pins behind a data buffer.
 proc split_slew_nets {} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
@@ -211,7 +212,7 @@ proc split_slew_nets {} {
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       set pin [get_pins -quiet $name]
-      if {[llength $pin] == 1} {
+      if {[llength $pin] == 1 && ![sta::is_clock $pin]} {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
           lappend nets [[$iterm getNet] getName]
@@ -260,6 +261,31 @@ proc split_slew_nets {} {
     lappend ::edited $name
     step "[llength $far] of [llength $loads] loads of $name behind [$buffer getName]"
   }
+}
+
+# A clock gate whose enable misses setup takes the SLVT cell of its size,
+# which has the same footprint and pins. The resizer leaves clock gates
+# alone, and the kit's ICGx1 at the slow corner asks for 68 to 77 ps of
+# setup on an enable that arrives with 84 ps of slew (the miss-status
+# entries' gates in R17), on a path launched from a flop clocked about
+# 150 ps after the gate.
+proc speed_gate_enables {margin} {
+  set swapped 0
+  foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                 -unique_paths_to_endpoint -slack_max [expr {$margin * 1e-12}]] {
+    set pin [[$end path] pin]
+    if {[get_property $pin lib_pin_name] ne "ENA"} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL fast
+    if {$fast ne $name && [[ord::get_db] findMaster $fast] ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $fast]
+      incr swapped
+    }
+  }
+  step "clock gates given the SLVT cell: $swapped"
 }
 
 # only new and resized cells move
@@ -679,16 +705,8 @@ if {$::env(ECO_MODE) eq "extract"} {
   # incrementally under the resizer, stopped with signal 11, so the nets
   # that this repair touches are routed globally by the next session.
   if {$::env(ECO_MODE) eq "reroute_repair"} {
-    if {$setup < $::env(ECO_ROUTE_SETUP_MARGIN_PS) * 1e-12 || $hold < 0 || $slew > 0} {
-      est::set_parasitics_src placement
-      split_slew_nets
-      legalize
-      read_touched_estimates
-      repair_all $::env(ECO_ROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
-      report_slacks "repaired on the global routes, new edits on placement estimates"
-    }
-
-    # a way SRAM outside its lead window on the global routes is set again
+    # A way SRAM outside its lead window on the global routes is set again
+    # first, so that the repair below times the clocks as they will stay.
     if {[info exists ::env(ECO_LEAD_MACRO)]} {
       set outside 0
       foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
@@ -699,8 +717,20 @@ if {$::env(ECO_MODE) eq "extract"} {
       }
       if {$outside} {
         trim_way_leads
+        set setup [sta::worst_slack_cmd max]
+        set hold [worst_hold_all_modes]
         report_slacks "way leads set again"
       }
+    }
+    if {$setup < $::env(ECO_ROUTE_SETUP_MARGIN_PS) * 1e-12 || $hold < 0 || $slew > 0} {
+      est::set_parasitics_src placement
+      speed_gate_enables $::env(ECO_ROUTE_SETUP_MARGIN_PS)
+      report_slacks "clock gates' enables"
+      split_slew_nets
+      legalize
+      read_touched_estimates
+      repair_all $::env(ECO_ROUTE_SETUP_MARGIN_PS) -skip_buffer_removal
+      report_slacks "repaired on the global routes, new edits on placement estimates"
     }
     save_state
     write_db $eco/repaired.odb

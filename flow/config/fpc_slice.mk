@@ -91,7 +91,7 @@ ECO_SCRIPT = flow/eco.tcl
 ECO_FILES = flow/spef_merge.py
 # functional repair on the extracted layout, hold in each test mode, global
 # and then detailed routing of what they touched
-ECO_MODES = extract repair hold_shift hold_capture reroute_repair reroute route
+ECO_MODES = extract repair hold_shift hold_capture reroute_repair reroute_repair reroute route
 ECO_THREADS = 8
 ECO_FREE_TEST_PORTS = test_mode scan_en
 ECO_SETUP_MARGIN_PS = 15
