@@ -545,27 +545,30 @@ if {$::env(ECO_MODE) eq "extract"} {
   remove_fillers
   record_layout
 
-  # a buffer at each port that meets logic directly (ECO_PORT_BUFFERS),
-  # made by odb for the reason that insert_cell gives
+  # A buffer at each port that meets logic directly (ECO_PORT_BUFFERS), made
+  # by odb for the reason that insert_cell gives. The port's net keeps the
+  # port and the cells move to the new net: with the port on the new net, an
+  # output's old net kept the port's name, and the written netlist had the
+  # port driven twice through a loop (R18).
   foreach name [expr {[info exists ::env(ECO_PORT_BUFFERS)] ? $::env(ECO_PORT_BUFFERS) : {}}] {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)] port_buffer_$name]
-    set output [odb::dbNet_create $block port_buffer_net_$name]
+    set inner [odb::dbNet_create $block port_buffer_net_$name]
     set bbox [$bterm getBBox]
     $buffer setLocation [$bbox xCenter] [$bbox yCenter]
     $buffer setPlacementStatus PLACED
-    if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    } else {
-      $bterm disconnect
-      $bterm connect $output
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
   }
 
   # Hold buffers on failing setup paths are taken out, and hold repair below
