@@ -95,18 +95,21 @@ fault is made, and is fixed there.
 ===== ============================================================ ============================================================ ==========================================
 id    failing case                                                 fix                                                          run that shows it
 ===== ============================================================ ============================================================ ==========================================
-RV-1  The slice's ECO rerouted every net and lost 137 ps of setup  The tree stage takes out the chains and feeds each gate from R15a: sign-off hold met in every mode,
-      (R06 -37.6 ps, R08 -174.7 ps). It also took out the tree     the tree net that brings its flops to the mean. Shift repair setup -1.2 ps on one endpoint (R13 -1.5
-      builder's delay chains ahead of clock gates and repaired     frees the gates' SE pins. Repair on global routes keeps 45   and -20.6 ps)
+RV-1  The slice's ECO rerouted every net and lost 137 ps of setup  The tree stage takes out the chains and feeds each gate from R15a and R17b: sign-off hold met in every
+      (R06 -37.6 ps, R08 -174.7 ps). It also took out the tree     the tree net that brings its flops to the mean. Shift repair mode; setup R15a -1.2 ps, R17b -20.6 ps
+      builder's delay chains ahead of clock gates and repaired     frees the gates' SE pins. Repair on global routes keeps 45   (RV-12)
       test-mode hold (-289.1 ps) that the pre-route repair never   ps of setup margin. The ECO repairs on extracted parasitics
-      saw, since a gate whose SE is held at 1 passes no rising     in sessions of its own (extract, repair, route) and routes
-      edge in the timer.                                           only the nets it touched.
-RV-2  Clock-pin slew reached 253 ps in the slice and 150.1 ps at   The slice's leaf clusters are at most 20 um across and 16    R13: the slice passes; the top is open
-      the top against 60 ps. A gate's flops lie scattered, and its sinks.
-      40 um leaf clusters carried 100 to 166 um of wire.
-RV-3  The slice's functional IR drop was 2.37% against 0.6%, all   The macro grid puts M5 straps at 1.08 um over each macro,    R15a: 0.668%, now beside the LRU file,
-      at the waiting-list register file, a 6 um wide macro that    tied to the M6 straps.                                       open
-      met one strap of each supply.
+      saw, since a gate whose SE is held at 1 passes no rising     in sessions of its own (extract, repair, route), repairs the
+      edge in the timer.                                           touched nets again on their global routes, and routes only
+                                                                   the nets it touched.
+RV-2  Clock-pin slew reached 253 ps in the slice and 150.1 ps at   The slice's leaf clusters are at most 20 um across and 16    R13: clock pins pass in the slice; R17a
+      the top against 60 ps. A gate's flops lie scattered, and its sinks. A data net over its slew limit on its global route is and R17b: data pins pass in the slice;
+      40 um leaf clusters carried 100 to 166 um of wire. Data pins split before the ECO routes it.                              R18: top 7 pins up to 334.7 ps, open
+      reached 455 ps after the ECO's reroute.
+RV-3  The slice's functional IR drop was 2.37% against 0.6%, all   The macro grid puts M5 straps at 1.08 um over each way SRAM  R17b: 0.441% (VSS) and 0.502% (VDD) before
+      at the waiting-list register file, a 6 um wide macro that    and at 0.54 um over each register file, tied to the M6       its ECO
+      met one strap of each supply.                                straps. Each macro's clock buffer stands under a pair of M5
+                                                                   straps, not at a row's cut end.
 RV-4  The hold-buffer share was judged per mode, where the rule    The specification and the figure count every mode's hold     R15a: slice 2.96%; the top is open
       counts every mode's buffers together (top 9.65%, slice       buffers together. The slice's chains are stitched again in
       9.01%).                                                      clock order after the tree (4,124 functional buffers in a
@@ -129,9 +132,11 @@ RV-9  The slice's rtl check failed on the reset synchronizer's     The reset syn
 RV-10 Fifteen slice inputs met logic with no buffer.               Placement buffers every input (485 buffers).                 R13
 RV-11 R08's row named no commit, and R12's script was not in the   Every figure kept comes from a run of a committed tree, and  R13
       repository.                                                  the ECO is ``flow/eco.tcl``.
-RV-12 ``r_id_q[4]`` into the entries' clock-gate enables and the   None in the RTL so far: with the flow's fixes both met at    R15a: r_id_q[2] into a gate's enable
-      P1 tag to P2 address path missed after the ECO.              global routes, and after the ECO ``r_id_q[0]`` into a gate's -1.2 ps, open
-                                                                   enable misses by 1.5 ps.
+RV-12 ``r_id_q[4]`` into the entries' clock-gate enables and the   None in the RTL so far. The flow's three attempts (ECO       R17b: r_id_q[2] into a gate's enable -20.6
+      P1 tag to P2 address path missed after the ECO.              margins, repair on global routes, SLVT gates on failing      ps, open
+                                                                   enables) met the enable path on global routes and missed it
+                                                                   after detailed routing (R15a -1.2, R17a -14.2, R17b -20.6
+                                                                   ps).
 RV-13 The top's sign-off IR figure (1.593%) was fed over the M9    Sign-off's sources come from the bump plan, and power is     R11 with the bumps as pads: 2.23%; with
       straps along their whole length, not from bumps on a 50 um   read over the workload's mixed load.                         M8 and M9 at 12.5 um 1.38% (estimate),
       pitch, and over the whole run.                                                                                            open

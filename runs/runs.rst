@@ -45,6 +45,18 @@ R15b  fpc_slice    cfc44ee  ECO margins 25 ps    -33.7     -299.4   n/a         
 R16   fpc_top      0548c3a  trial on R13's       -25.4     -107.5   +10.0       n/a        118   4,342
                             views, routed, ECO
                             repairs (estimates)
+R17a  fpc_slice    70da7cb  R15a's repaired      -14.2     -67.0    met         none       0     10,241
+                   (ECO)    layout, repair on
+                            global routes,
+                            sign-off (extracted)
+R17b  fpc_slice    c9c9c30  macro buffers under  -20.6     -118     met         none       0     10,241
+                   (ECO)    the straps, tree
+                            stage on, sign-off
+                            (extracted)
+R18   fpc_top      c214aeb  on R15a's views,     met       0        met         none       363   4,342
+                            grid clear of the
+                            slice pins, ECO,
+                            sign-off (extracted)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -72,4 +84,12 @@ settings; its rebuild's ECO touched the same 40 cells and 75 nets, and the
 routed DEF came out byte for byte the one that R15a's sign-off read. R15b's are from
 a sign-off run stopped after its timing checks. R16's are the flow's own
 after its ECO's repairs, on placement estimates for the touched nets; its
-routing ended with 118 violations.
+routing ended with 118 violations. R17a and R17b are sign-off's over every mode, with
+``-D layout`` naming their build folders. R17a's ECO sessions after the
+test modes ran on a copy of R15a's repaired layout with commit 70da7cb's
+script as finally written; R17b's stages up to routing ran on commit
+70da7cb's flow, and its ECO's last sessions with the script of commit
+c9c9c30. R18's synthesis to routing ran on commit c214aeb and its ECO on
+70da7cb's script; its slacks are sign-off's over every mode, and the DRC
+column counts the ECO's detailed-routing violations (its whole route had
+none).

@@ -10,27 +10,28 @@ is ASAP7 and the core clock is 900 MHz. The slice (`fpc_slice`) is a hardened
 partition with six SRAM macros; the top (`fpc_top`) places eight of them about
 a horizontal spine.
 
-![slice after its ECO](runs/img/slice_r15_eco.png)
+![slice after its ECO](runs/img/slice_r17_eco.png)
 
-The slice after its ECO (run R15a): way SRAMs and register files in blue,
+The slice after its ECO (run R17b): way SRAMs and register files in blue,
 flops orange, other cells grey.
 
-**Status: not signed off.** The slice was rebuilt on its frozen outline
-(R15a: synthesis to global routing on commit 0548c3a, the ECO on commit
-784042d, whose settings commit 094844f restores). Its sign-off passes every
-check but three: setup misses by 1.2 ps on one clock-gate enable driven from
-the registered request ID, eight data pins reach 328 ps of slew against
-320 ps at the fast corner, and the static IR drop is 0.668% against the
-slice's 0.6% share. Hold is met in every mode and corner, and the clock
-checks (clock-pin slew and port-register skew), DRC, LVS, equivalence,
-crossings, the rtl check and the die goal now pass. The top still stands
-at R11 on R08's slice views; a trial on R13's views (R16) tried the ring
-clock balance and the ECO script that now serves both levels, and found
-what the top's next build must change. The open items are in
-`signoff/pending` and below. The RTL was frozen at commit f00bf86; the
-changes since, each with its reason, are listed in the specification (RTL
-freeze). Every figure below names its run, and each run record gives its
-commit.
+**Status: not signed off.** The slice was rebuilt from its clock tree stage
+with each macro's clock buffer under a pair of M5 straps, and its ECO now
+repairs the touched nets again on their global routes (R17b, commit
+c9c9c30's flow). Its sign-off passes every check but one: setup misses by
+20.6 ps on 12 clock-gate enables decoded from the registered request ID.
+Data-pin slew and the static IR drop, which R15a missed, now pass, hold is
+met in every mode and corner, and DRC, LVS, equivalence, crossings and the
+bench pass. Three attempts in the flow met that path on global routes and
+lost it in detailed routing, so the next attempt is in the RTL (RV-12). The
+top was built again on R15a's slice views (R18): its setup and hold are met
+in every mode and corner on the slice's Liberty views, and its port-register
+skew is within 1.6 ps of the limit, but its ECO's routing left 363
+violations in the spine and an output port buffer that the ECO made wrongly
+(fixed since, not yet rebuilt). The open items are in `signoff/pending` and
+below. The RTL was frozen at commit f00bf86; the changes since, each with
+its reason, are listed in the specification (RTL freeze). Every figure
+below names its run, and each run record gives its commit.
 
 ## Targets and results
 
@@ -41,21 +42,21 @@ commit.
 | slice cells (synthesis) | 48,000 bar, 24,000 estimate | 33,814 | R13 |
 | top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 27,162 | R07 |
 | miss-status entries | 12 to 20 | 12 | R01 |
-| slice setup, slow corner, sign-off | 0 | -1.2 ps on 1 endpoint (R13 -1.5 ps on 2, R08 -174.7 ps on 75) | R15a |
-| slice hold, every mode and corner, sign-off | 0 | met (R13 -20.6 ps on 1, R08 -33.6 ps on 20) | R15a |
-| top setup and hold, sign-off on the slice's Liberty view | 0 | setup met; hold func -11.0 ps (60 endpoints, fast corner), shift and capture -65.4 ps (up to 53) | R11 |
+| slice setup, slow corner, sign-off | 0 | -20.6 ps on 12 endpoints (R17a -14.2 ps on 9, R15a -1.2 ps on 1) | R17b |
+| slice hold, every mode and corner, sign-off | 0 | met (R13 -20.6 ps on 1, R08 -33.6 ps on 20) | R17b |
+| top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner (R11: hold -65.4 ps in the test modes) | R18 |
 | top and slices, flat timing in OpenSTA, nothing untimed | 0 | func setup -174.7 ps inside the slices; hold func -33.6 ps (fast); shift and capture -55.4 ps from the top into the slices | R08 and R11, flat run |
-| detailed-routing violations | 0 | slice 0, top 0 | R15a, R11 |
-| DRC, LVS, equivalence | sign-off | passed at both levels | R15a, R11 |
-| slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R15a |
-| slice macro clocks ahead of the flops | 40 to 50 ps | 51.8, 43.9, 59.5 and 58.7 ps (sign-off's parasitics) | R15a |
-| clock-pin slew, typical corner | 60 ps | slice passes; top 150.1 ps (45 of 10,192 pins over) | R15a, R11 |
-| port-register skew | 55.6 ps | slice passes; top 66.4 ps on 439 of 1,287 | R15a, R11 |
-| data-pin slew | 320 ps | slice 328 ps, 8 pins (fast); top 455 ps, 61 pins | R15a, R11 |
-| hold buffers, all modes together | under 8% of cell area | slice 2.96%; top 9.64% | R15a, R11 |
+| detailed-routing violations | 0 | slice 0; top 363 after its ECO (0 before it) | R17b, R18 |
+| DRC, LVS, equivalence | sign-off | slice passes; top LVS passes, equivalence fails on the ECO's `ring_out_valid` port buffer | R17b, R18 |
+| slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R17b |
+| slice macro clocks ahead of the flops | 40 to 50 ps | 59.0, 59.8, 42.6 and 44.3 ps (sign-off's parasitics) | R17b |
+| clock-pin slew, typical corner | 60 ps | slice passes; top 153.2 ps on 6 lockup-latch clock pins | R17b, R18 |
+| port-register skew | 55.6 ps | slice passes; top 57.2 ps on 3 of 1,287 | R17b, R18 |
+| data-pin slew | 320 ps | slice passes; top 334.7 ps, 7 pins (slow) | R17b, R18 |
+| hold buffers, all modes together | under 8% of cell area | slice 3.57%; top 9.64% | R17b, R11 |
 | static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.668% (VSS) beside the LRU register file (R13 0.717%, R06 2.37%); top on the staggered bump array 2.23% (VSS) functional on R11's grid, 1.38% with M8 and M9 at 12.5 um (an estimate on R11 with its grid rebuilt) | R15a, R11 |
-| SLVT share | at most 32% of cells | slice 15.0%, top 3.7% (routed) | R15a, R11 |
-| slice utilization and aspect | 54%, 1.6:1 | 57.0% routed, 1.589 | R15a |
+| SLVT share | at most 32% of cells | slice 14.7%, top 3.7% (routed) | R17b, R11 |
+| slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.2% routed, 1.589 | R17b |
 | top channels | at most 12 um | 4.32 um | R03 |
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
 | scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 4,366 of 4,368 test-path faults detected | R08 |
@@ -112,24 +113,25 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* The slice's last setup miss, -1.2 ps from `u_core.r_id_q[2]` into a
-  clock gate's enable. It has had three ECO margins (R13, R15a, R15b). The
-  ECO times the touched nets on placement estimates and routes them
-  afterwards, which took back 15 ps in R15a, so the ECO needs a repair on
-  the touched nets' global routes before detailed routing; the path is
-  decode logic, and pre-decoding the registered ID by location in the RTL
-  is the next attempt after that. The same repair would catch the eight
-  slew pins, which the flow's own report after those global routes listed.
-* The slice's IR drop at the LRU register file's north-west corner (0.668%
-  against 0.6%), and the way SRAMs' leads, which routing moved by 4 to
-  14 ps after the ECO set them.
-* The top on the next slice's views, with the ring clock balance, the
-  top's M8 and M9 straps at 12.5 um and the bumps as pads. The R16 trial
-  found that the top's M5 supply straps end beside the northern slices' M5
-  pins (118 routing violations that did not clear), and that the ECO's
-  test-mode hold sessions took functional setup to -25.4 ps, so the ECO
-  needs a last functional setup session. Then route, ECO, sign-off and
-  flat timing. Its outline is to be the frozen 741.042 x 300.78 um.
+* The slice's last setup miss, -20.6 ps from `u_core.r_id_q[2]` into the
+  miss-status entries' clock-gate enables (R17b). The path is launched from
+  a flop clocked about 185 ps after the gate and runs through 16 cells of
+  decode and compare. Three attempts in the flow (ECO margins, a repair on
+  the touched nets' global routes, SLVT gates on the failing enables) met
+  it on global routes and lost 27 to 32 ps in detailed routing. The next
+  attempt is the registered ID pre-decoded by location in the RTL, with the
+  bench and mutants run again.
+* The slice's utilization after its ECO (57.2% against 54% within 3 points)
+  and the way SRAMs' leads, which detailed routing moved by up to 14 ps
+  after the ECO set them on global routes.
+* The top on the final slice's views (R18 was built on R15a's). It meets
+  setup and hold in every mode on those views. Open there: the ECO's
+  detailed routing of its touched nets left 363 violations in the spine;
+  the ECO's output port buffer fault, fixed in the script since; 7 data pins
+  at up to 334.7 ps; 3 unbuffered ports; port-register skew 1.6 ps over on
+  3 registers; the lockup latches' and the test clock divider's clocks,
+  which have no tree; then flat timing, the netlist simulations on the
+  final netlists and the top's IR drop with its new grid and bumps.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
