@@ -126,14 +126,17 @@ figure                             R15a            R17a            R17b
 setup, sign-off                    -1.2 ps on 1    -14.2 ps on 9   -20.6 ps on 12
 hold, every mode and corner        met             met             met
 data pins over 320 ps              8 (328 ps, FF)  0               0
-IR drop, worst rail                0.668%          0.668%          see below
+IR drop, worst rail                0.668%          0.668%          0.503%
 way SRAM leads (sign-off SPEF)     43.9 to 59.5    not run         42.6 to 59.8
 hold buffers, all modes            2.96%           not run         3.57%
 SLVT share of cells                15.0%           not run         14.7%
 utilization, routed                57.0%           not run         57.2%
 ================================== =============== =============== ===============
 
-R17a kept R15a's placement and grid, so its IR drop is R15a's. R17b's
+Sign-off's IR check on R17b passed (its pending row was stale): 3.08 mV
+(0.440%) on VSS at ``clkbuf_4_1__f_clk_regs`` and 3.52 mV (0.503%) on VDD at
+``clkload8``, tree buffers now rather than a macro's buffer. R17a kept
+R15a's placement and grid, so its IR drop is R15a's. R17b's
 figures come from ``mk/figures.mk`` on its layout with sign-off's
 slow-corner parasitics (build/figures_r17). Its utilization is over the
 54% target's 3-point band by 0.2 points, from the buffers that the ECO

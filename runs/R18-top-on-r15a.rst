@@ -107,3 +107,22 @@ the divider's registers directly; both belong to the tree stage.
 
 .. image:: img/top_r18_eco.png
    :width: 600
+
+The IR check, with the sources from ``make bump-sources``::
+
+   OPEN  ir           0 of 2 items passed
+           fail drop/VSS: 7.5776 % (at most 1.8), 53 mV at _23886_ (736.911, 115.56)
+           fail drop/VDD: 28.909 % (at most 1.8), 202 mV at _23886_ (736.911, 115.83)
+
+On VDD 2,218 cells are over the top's 1.8% share, all between x = 200 and
+738 um, none in the western 200 um, and the worst sit on the spine's bottom
+row at its east end. The drop is far beyond R11's 2.23% on the same bump
+plan, so the grid lost a connection: R18 is the first top with the core
+straps stopped 1 um short of the slices, and its M8 and M9 straps are at
+12.5 um. Which of the two, or what else, carries it was not found before
+this landing.
+
+At this landing the top's sign-off had not yet reached its DRC, gate-level
+simulation, mutant and level checks; their results are not part of this
+record. Not run on R18: flat timing, the figures script, the netlist
+simulations and the hand-off.
