@@ -111,9 +111,12 @@ core height, 2 slices and the spine         298.62
 die                                         741.042 x 300.78
 =========================================== ===============
 
-A keep-out of one row (0.27 um) separates the spine's rows from the slices,
-because the detailed placer's padding check fails on a mirrored block that a
-row touches. The extra 0.144 um of width is the pitch on which ``place_macro`` puts the
+A keep-out of four rows (1.08 um) separates the spine's rows from the
+slices. The detailed placer's padding check fails on a mirrored block that
+a row touches, and every row must lie where the core straps reach: with a
+keep-out of one row under straps that stop 1 um short of the slices, the
+rails of the rows beside the slices ran 370 to 553 um between vias, and
+R18's IR drop reached 28.9% at the spine's south-east corner. The extra 0.144 um of width is the pitch on which ``place_macro`` puts the
 slices' M3 and M5 pins on their tracks, and the width is rounded up to whole
 sites. The specification's first estimate was
 about 740 x 300 um. Top signals route up to M7. The grid adds M7 straps

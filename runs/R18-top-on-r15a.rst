@@ -116,11 +116,17 @@ The IR check, with the sources from ``make bump-sources``::
 
 On VDD 2,218 cells are over the top's 1.8% share, all between x = 200 and
 738 um, none in the western 200 um, and the worst sit on the spine's bottom
-row at its east end. The drop is far beyond R11's 2.23% on the same bump
-plan, so the grid lost a connection: R18 is the first top with the core
-straps stopped 1 um short of the slices, and its M8 and M9 straps are at
-12.5 um. Which of the two, or what else, carries it was not found before
-this landing.
+row at its east end. The grid lost a connection there: the core straps
+stop 1 um short of the slices, but the rows began one row (0.27 um) from
+them, so the M5 straps no longer crossed the rails of the rows beside the
+slices. Measured along each M2 rail of R18's grid::
+
+   VDD rails 130 with more than 20 um between vias 4 [(184.941, 369.5), (184.401, 369.5), (115.821, 369.5), (115.281, 369.5)]
+
+With a keep-out of four rows (1.08 um), now in the top's settings, a
+floorplan and grid built from them have no VDD rail with more than 20 um
+between vias (VSS keeps two 70.2 um gaps, which R18 had too). The top has
+not been built with it.
 
 At this landing the top's sign-off had not yet reached its DRC, gate-level
 simulation, mutant and level checks; their results are not part of this

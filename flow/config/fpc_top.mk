@@ -13,7 +13,11 @@ FLOORPLAN_SLICE_CHANNEL_UM = 4.32
 FLOORPLAN_SPINE_UM = 70
 FLOORPLAN_CORE_MARGIN_UM = 1.08
 FLOORPLAN_SCAN_ENABLE_NET = scan_enable
-FLOORPLAN_MACRO_HALO_UM = 0.27
+# Four rows (1.08 um) of keep-out beside the slices, so that every row lies
+# where the core straps reach; with one row, the rows next to the slices
+# were left under straps cut back by the grid's 1 um halo, and their rails
+# ran 370 to 553 um between vias (R18, 28.9% of IR drop on VDD).
+FLOORPLAN_MACRO_HALO_UM = 1.08
 FLOORPLAN_ROW_MIN_UM = 14
 FLOORPLAN_TAP_DISTANCE_UM = 25
 FLOORPLAN_PIN_LAYERS = M4 M6

@@ -54,7 +54,7 @@ below names its run, and each run record gives its commit.
 | port-register skew | 55.6 ps | slice passes; top 57.2 ps on 3 of 1,287 | R17b, R18 |
 | data-pin slew | 320 ps | slice passes; top 334.7 ps, 7 pins (slow) | R17b, R18 |
 | hold buffers, all modes together | under 8% of cell area | slice 3.57%; top 9.64% | R17b, R11 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.503% (VDD) at a tree buffer (R15a 0.668%, R06 2.37%); top 28.9% (VDD) and 7.58% (VSS) at the spine's south-east corner, 2,218 cells over 1.8%, cause not yet found (R11 on the old grid 2.23%) | R17b, R18 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.503% (VDD) at a tree buffer (R15a 0.668%, R06 2.37%); top 28.9% (VDD) and 7.58% (VSS) at the spine's south-east corner, where the rows beside the slices lay outside the cut-back straps (keep-out widened since; R11 on the old grid 2.23%) | R17b, R18 |
 | SLVT share | at most 32% of cells | slice 14.7%, top 3.7% (routed) | R17b, R11 |
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.2% routed, 1.589 | R17b |
 | top channels | at most 12 um | 4.32 um | R03 |
@@ -130,8 +130,10 @@ The next builds, in order:
   the ECO's output port buffer fault, fixed in the script since; 7 data pins
   at up to 334.7 ps; 3 unbuffered ports; port-register skew 1.6 ps over on
   3 registers; the lockup latches' and the test clock divider's clocks,
-  which have no tree; then flat timing, the netlist simulations on the
-  final netlists and the top's IR drop with its new grid and bumps.
+  which have no tree; the IR drop, 28.9% where the rows beside the slices
+  lay outside the cut-back straps (the keep-out is four rows since, not yet
+  built); then flat timing and the netlist simulations on the final
+  netlists.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
