@@ -97,7 +97,10 @@ The ECO then did not converge on setup in its first two forms:
 * With the failing gates' ICGx1 given the SLVT cell as well (the repair
   leaves clock gates alone), two rounds gave -6.1 ps and then +11.5 ps,
   hold +9.3 ps, no slew violation, on the global routes (``build/s9c_slice``,
-  the script of commit c9c9c30).
+  the script of commit c9c9c30). The sessions ran as reroute_repair,
+  reroute, reroute_repair, reroute and route; the committed order leaves
+  out the first reroute, which writes only the layout for detailed routing
+  and changes nothing that the next session reads.
 
 The third form is the script of commit c9c9c30. Its layout was routed in
 detail with no violation and signed off (``-D layout=build/s9c_slice``,
