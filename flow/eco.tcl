@@ -747,19 +747,23 @@ if {$::env(ECO_MODE) eq "extract"} {
   read_layout $eco/pre_route.odb
   set block [ord::get_db_block]
 
-  # The router found no access point (DRT-1231) on scan-enable pins of nets
-  # that kept their wires, each only once a worker ripped the net up, and
-  # each stop cost a restart, so every net on a scan-enable pin is routed
-  # again from the start.
+  # The router found no access point (DRT-1231) on the slice's scan-enable
+  # pins of nets that kept their wires, each only once a worker ripped the
+  # net up, and each stop cost a restart, so a level with
+  # ECO_REROUTE_SCAN_ENABLE routes every net on a scan-enable pin again from
+  # the start. In the top's full spine the 517 such nets left 325 of R18's
+  # 363 routing violations, so the top leaves them to the retries below.
   set scan_enable 0
-  foreach net [$block getNets] {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SE"} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr scan_enable
+  if {[info exists ::env(ECO_REROUTE_SCAN_ENABLE)] && $::env(ECO_REROUTE_SCAN_ENABLE)} {
+    foreach net [$block getNets] {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr scan_enable
+          }
+          break
         }
-        break
       }
     }
   }

@@ -63,9 +63,11 @@ Detailed routing of the 662 touched nets and the 517 scan-enable nets
 stopped at 363 violations (199 rechecks, 70 metal spacing, 42 end-of-line,
 36 shorts, 16 cut spacing and end-of-line), most on M3 in the spine, and
 did not improve over its last iterations. The top's whole detailed route
-had none, so the ECO's routing of touched nets into a full spine is the
-cause, and the next build needs a way through it (routing the spine's
-touched nets with the whole route, or more room on M3).
+had none. 325 of the 363 involve the scan-enable tree's nets, which the
+route session took off and routed again from the start, as the slice needs
+for its scan-enable pins (DRT-1231). That is now a setting
+(``ECO_REROUTE_SCAN_ENABLE``), on for the slice and off for the top, whose
+nets keep their wires unless a pin finds no access point; not yet run.
 
 Sign-off
 --------

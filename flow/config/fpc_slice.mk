@@ -94,6 +94,8 @@ ECO_FILES = flow/spef_merge.py
 ECO_MODES = extract repair hold_shift hold_capture reroute_repair reroute_repair reroute route
 ECO_THREADS = 8
 ECO_FREE_TEST_PORTS = test_mode scan_en
+# every net on a scan-enable pin routed again from the start (DRT-1231)
+ECO_REROUTE_SCAN_ENABLE = 1
 ECO_SETUP_MARGIN_PS = 15
 ECO_SLEW_MARGIN_PCT = 10
 # the setup margin of the repair on the touched nets' global routes, which
