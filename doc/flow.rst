@@ -617,13 +617,13 @@ touched, since a second global routing in one session, and incremental
 global routing under the resizer, both stopped with signal 11; in R17 the
 first round left -6.1 ps on the global routes and the second +11.5 ps. The
 seventh routes globally what the sixth touched and writes the layout for
-detailed routing, and the eighth routes what has no wire. In the slice the
-nets on scan-enable pins are routed again from the start
+detailed routing, and the eighth routes what has no wire. The nets on
+scan-enable pins are routed again from the start
 (``ECO_REROUTE_SCAN_ENABLE``), since the router found no access point on
-such pins of nets that kept their wires (DRT-1231). In the top's full spine
-its 517 such nets left 325 of R18's 363 routing violations, so the top
-keeps their wires. A pin that still has no access point puts its net back
-in the queue.
+such pins of nets that kept their wires (DRT-1231), and a pin that still
+has none puts its net back in the queue. In the top's full spine those 517
+nets carried 325 of R18's 363 routing violations; with their wires kept,
+the same routing stopped at 2,083, so both levels route them again.
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~

@@ -747,12 +747,12 @@ if {$::env(ECO_MODE) eq "extract"} {
   read_layout $eco/pre_route.odb
   set block [ord::get_db_block]
 
-  # The router found no access point (DRT-1231) on the slice's scan-enable
-  # pins of nets that kept their wires, each only once a worker ripped the
-  # net up, and each stop cost a restart, so a level with
-  # ECO_REROUTE_SCAN_ENABLE routes every net on a scan-enable pin again from
-  # the start. In the top's full spine the 517 such nets left 325 of R18's
-  # 363 routing violations, so the top leaves them to the retries below.
+  # The router found no access point (DRT-1231) on scan-enable pins of nets
+  # that kept their wires, each only once a worker ripped the net up, and
+  # each stop cost a restart, so a level with ECO_REROUTE_SCAN_ENABLE routes
+  # every net on a scan-enable pin again from the start. In the top's full
+  # spine those nets carried 325 of R18's 363 routing violations, but with
+  # their wires kept the same routing stopped at 2,083.
   set scan_enable 0
   if {[info exists ::env(ECO_REROUTE_SCAN_ENABLE)] && $::env(ECO_REROUTE_SCAN_ENABLE)} {
     foreach net [$block getNets] {

@@ -65,9 +65,13 @@ stopped at 363 violations (199 rechecks, 70 metal spacing, 42 end-of-line,
 did not improve over its last iterations. The top's whole detailed route
 had none. 325 of the 363 involve the scan-enable tree's nets, which the
 route session took off and routed again from the start, as the slice needs
-for its scan-enable pins (DRT-1231). That is now a setting
-(``ECO_REROUTE_SCAN_ENABLE``), on for the slice and off for the top, whose
-nets keep their wires unless a pin finds no access point; not yet run.
+for its scan-enable pins (DRT-1231). The route session was run again on
+R18's layout before detailed routing with those nets' wires kept
+(``build/t8_top``, the script of commit 565b745 with the setting off): one
+SE pin still found no access point and put its net back in the queue, and
+routing stopped at 2,083 violations after 64 iterations. Both levels
+therefore route the scan-enable nets again (``ECO_REROUTE_SCAN_ENABLE``),
+and the spine's congestion after the ECO is open.
 
 Sign-off
 --------

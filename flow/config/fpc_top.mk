@@ -122,6 +122,8 @@ ECO_FILES = flow/spef_merge.py
 ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast reroute_repair reroute route
 ECO_THREADS = 8
 ECO_PORT_BUFFERS = m_axi_arready ring_in_valid ring_out_valid ring_rst_n
+# every net on a scan-enable pin routed again from the start, as in the slice
+ECO_REROUTE_SCAN_ENABLE = 1
 ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 ECO_SETUP_MARGIN_PS = 15
 ECO_SLEW_MARGIN_PCT = 10
