@@ -134,7 +134,7 @@ floorplan and grid built from them have no VDD rail with more than 20 um
 between vias (VSS keeps two 70.2 um gaps, which R18 had too). The top has
 not been built with it.
 
-At this landing the top's sign-off had not yet reached its DRC, gate-level
-simulation, mutant and level checks; their results are not part of this
-record. Not run on R18: flat timing, the figures script, the netlist
+The gate-level simulation (24 of 24) and the mutants (2 of 2) passed
+later in the same run. Its DRC, level and goal checks had not finished when
+this record was written, and their results are not part of it. Not run on R18: flat timing, the figures script, the netlist
 simulations and the hand-off.
