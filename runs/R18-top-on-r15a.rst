@@ -134,7 +134,12 @@ floorplan and grid built from them have no VDD rail with more than 20 um
 between vias (VSS keeps two 70.2 um gaps, which R18 had too). The top has
 not been built with it.
 
-The gate-level simulation (24 of 24) and the mutants (2 of 2) passed
-later in the same run. Its DRC, level and goal checks had not finished when
-this record was written, and their results are not part of it. Not run on R18: flat timing, the figures script, the netlist
+Later in the same run the gate-level simulation (24 of 24), the mutants
+(2 of 2), the DRC deck (on 459 of the die's 2,294 windows) and the goals
+(3 of 3, the die area among them) passed, and the levels check stayed open
+since the slice's own run does not pass. The run ended::
+
+   SIGNOFF FAIL fpc_top (not signed off): 21 passed; failed: equiv, rtl, structure, slack; open: ir, clocks, electrical, levels, record
+
+The slack failure is the stale pending row alone, removed since. Not run on R18: flat timing, the figures script, the netlist
 simulations and the hand-off.
