@@ -483,7 +483,9 @@ The top's tree (``flow/cts_top.tcl``) is built only on the nets below the
 clock muxes and the clock gates. Given the root as well, the tree builder
 balanced the column muxes against the slices' insertion delay with chains of
 delay buffers ahead of every mux, and the top's flops ended about 1 ns after
-the clock pin.
+the clock pin. The builder also gets the three lockup gates' nets, which run
+from the controller at the west edge to the latches at the column
+boundaries, and ``test_clk``'s net to the controller's 17 registers.
 
 The tree builder clusters the spine's sparse flops into leaf nets up to
 270 um wide, and the gated branches arrive about 70 ps after the free ones,
@@ -497,8 +499,8 @@ the leaf nets' means (``CTS_BALANCE_QUANTILE``) within 20 ps.
 The data ports' budgets count from the registers' mean clock arrival with a
 minimum delay of zero, and the clock paths carry 5% of derate, so an input
 register clocked at the mean needed four or five delay cells a bit in R09.
-Registers behind input ports are therefore clocked 35 ps ahead of the target
-at the slow corner, and registers that drive output ports 35 ps after it
+Registers behind input ports are therefore clocked 10 ps ahead of the target
+at the slow corner, and registers that drive output ports 10 ps after it
 (``CTS_PORT_LEAD_PS``, ports ``CTS_PORT_PATTERNS``), both inside the port
 skew window of 55.6 ps. A leaf net whose registers are mostly of one kind
 gets its target moved by that much. The registers behind a clock gate arrive
@@ -634,8 +636,9 @@ hold_capture_slow, hold_capture_fast), because with both corners loaded the
 test phases' generated clocks mix the corners' latencies. R10's sessions,
 with both corners, left -96.5 ps of test-mode hold at sign-off. The
 functional mode, with no generated clock, runs with both corners, with the
-test ports held by the constraints, and first puts a buffer at each port
-that met logic directly (``ECO_PORT_BUFFERS``). R10 and R11 routed every
+test ports held by the constraints, and first puts a buffer at each signal
+port that meets logic directly, found from the netlist after the hold
+buffers on failing setup paths are taken out. R10 and R11 routed every
 net of the top again after the repairs, with a script of the top's own,
 and sign-off then found -65.4 ps of test-mode hold that the sessions had
 repaired to +10 ps. In R16 the test modes' hold repairs took functional

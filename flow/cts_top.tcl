@@ -12,10 +12,16 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match "u_test_clock.u_*_clk_mux.u_mux" $name]} {
     lappend tree_nets [[[$inst findITerm Y] getNet] getName]
-  } elseif {[string match "ICG*" $master] && ![string match "u_test_clock.*" $name]} {
+  } elseif {[string match "ICG*" $master] && ![string match "u_test_clock.u_ph*" $name]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+
+# The lockup gates stand in the controller at the west edge and their
+# latches at the column boundaries, 180 to 550 um east; unbuffered, six
+# latch clock pins saw 153 ps of slew (R18). The divider's own registers
+# hang on test_clk, which gets a tree of its own.
+lappend tree_nets [[[$block findBTerm test_clk] getNet] getName]
 puts "nets given to the tree builder: [llength $tree_nets]"
 
 # the list is read as one string of names, so escaped names keep their backslashes

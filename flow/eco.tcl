@@ -342,6 +342,58 @@ proc insert_cell {master load name} {
   return $cell
 }
 
+# A buffer (ECO_PORT_BUFFER) at each signal port whose net reaches an input
+# pin of anything but a buffer, an input port's logic or an output port's
+# internal loads. A fixed list missed ports whose buffers repair had taken
+# out or whose loads hold repair had split (R18: ring_in_node[3], rst_n).
+# Clock ports are left to the tree. The buffer is made by odb for the
+# reason that insert_cell gives and kept from the resizer. The port's net
+# keeps the port and the cells move to the new net: with the port on the
+# new net, an output's old net kept the port's name, and the written netlist
+# had the port driven twice through a loop (R18).
+proc buffer_ports {} {
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal]} {
+        set direct [expr {$direct || !([string match BUF* $master] || [string match HB* $master])}]
+      }
+    }
+    if {!$direct} {
+      continue
+    }
+    set name [$bterm getName]
+    set suffix [regsub -all {[^A-Za-z0-9_]} $name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)] port_buffer_$suffix]
+    set inner [odb::dbNet_create $block port_buffer_net_$suffix]
+    set bbox [$bterm getBBox]
+    $buffer setLocation [$bbox xCenter] [$bbox yCenter]
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    $buffer setDoNotTouch 1
+    lappend ::edited [$net getName] [$inner getName]
+    lappend buffered $name
+  }
+  step "port buffers: [llength $buffered] ([join $buffered { }])"
+}
+
 # hold buffers are numbered on from the resizer's
 proc next_hold_name {} {
   if {![info exists ::hold_number]} {
@@ -545,32 +597,6 @@ if {$::env(ECO_MODE) eq "extract"} {
   remove_fillers
   record_layout
 
-  # A buffer at each port that meets logic directly (ECO_PORT_BUFFERS), made
-  # by odb for the reason that insert_cell gives. The port's net keeps the
-  # port and the cells move to the new net: with the port on the new net, an
-  # output's old net kept the port's name, and the written netlist had the
-  # port driven twice through a loop (R18).
-  foreach name [expr {[info exists ::env(ECO_PORT_BUFFERS)] ? $::env(ECO_PORT_BUFFERS) : {}}] {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)] port_buffer_$name]
-    set inner [odb::dbNet_create $block port_buffer_net_$name]
-    set bbox [$bterm getBBox]
-    $buffer setLocation [$bbox xCenter] [$bbox yCenter]
-    $buffer setPlacementStatus PLACED
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
-    } else {
-      [$buffer findITerm A] connect $inner
-      [$buffer findITerm Y] connect $net
-    }
-  }
-
   # Hold buffers on failing setup paths are taken out, and hold repair below
   # puts delay back only where hold needs it and setup allows it.
   set on_failing {}
@@ -588,6 +614,8 @@ if {$::env(ECO_MODE) eq "extract"} {
     remove_buffer [$block findInst $name]
   }
   step "hold buffers on failing setup paths taken out: [llength $on_failing]"
+  buffer_ports
+  legalize
   read_touched_estimates
   report_slacks "hold buffers taken out"
 
@@ -768,6 +796,22 @@ if {$::env(ECO_MODE) eq "extract"} {
     }
   }
   step "scan-enable nets routed again: $scan_enable"
+
+  # In the top's spine the ECO's nets had to find room between standing
+  # wires, and routing stopped at 363 violations (R18), where the whole route
+  # on the same guides had none. A level with ECO_ROUTE_ALL routes every
+  # signal net again on its guides; the clock nets keep their wires, so that
+  # the tree's skew stays as the repairs timed it.
+  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    step "signal nets routed again: $cleared"
+  }
 
   # a pin that still has no access point puts its net back in the queue
   set arguments [list -output_drc $eco/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -or_seed 1 -verbose 1]

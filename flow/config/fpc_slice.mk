@@ -96,6 +96,8 @@ ECO_THREADS = 8
 ECO_FREE_TEST_PORTS = test_mode scan_en
 # every net on a scan-enable pin routed again from the start (DRT-1231)
 ECO_REROUTE_SCAN_ENABLE = 1
+# a port that meets logic after the repairs gets a buffer of the placement's size
+ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 ECO_SETUP_MARGIN_PS = 15
 ECO_SLEW_MARGIN_PCT = 10
 # the setup margin of the repair on the touched nets' global routes, which

@@ -93,9 +93,11 @@ CTS_BALANCE_QUANTILE = 0.9
 CTS_BALANCE_TOLERANCE_PS = 20
 CTS_BALANCE_STEP_PS = 28
 # registers behind the data ports are clocked this far ahead of the mean
-# flop (inputs) or after it (outputs) at the slow corner
+# flop (inputs) or after it (outputs) at the slow corner; at 15 ps three
+# flash-bus registers at the west edge ended 57.2 ps ahead of the mean
+# against sign-off's 55.6 (R18)
 CTS_PORT_PATTERNS = dp_* m_axi_* fw_*
-CTS_PORT_LEAD_PS = 15
+CTS_PORT_LEAD_PS = 10
 # After the tree the chains are stitched again, leaf net by leaf net, and
 # within windows of this width along the chain from the latest clock to the
 # earliest, so that few scan hops need hold delay.
@@ -121,9 +123,11 @@ ECO_SCRIPT = flow/eco.tcl
 ECO_FILES = flow/spef_merge.py
 ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast reroute_repair reroute route
 ECO_THREADS = 8
-ECO_PORT_BUFFERS = m_axi_arready ring_in_valid ring_out_valid ring_rst_n
 # every net on a scan-enable pin routed again from the start, as in the slice
 ECO_REROUTE_SCAN_ENABLE = 1
+# every signal net routed again on its guides after the repairs, the clock
+# nets' wires kept
+ECO_ROUTE_ALL = 1
 ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 ECO_SETUP_MARGIN_PS = 15
 ECO_SLEW_MARGIN_PCT = 10
