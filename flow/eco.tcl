@@ -842,6 +842,51 @@ if {$::env(ECO_MODE) eq "extract"} {
   write_db $eco/final.odb
   write_def $eco/final.def
   write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $eco/final.v
+} elseif {$::env(ECO_MODE) eq "leads"} {
+  # The way leads are set on the touched clock nets' global routes, and
+  # detailed routing moved two ways 13 to 14 ps outside their window (R17b:
+  # a clock net estimated at 17.7 fF was extracted at 10.9 fF). On the
+  # routed layout each way's clock buffer takes the threshold voltage of its
+  # size that brings the lead nearest the window's middle. The kit's
+  # threshold variants share their geometry, so no wire moves, and only the
+  # fill is placed again, since it follows its neighbours' implant.
+  read_layout $eco/final.odb
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $eco/routed.spef
+  foreach corner $loaded_corners {
+    read_spef -corner $corner $eco/routed.spef
+  }
+  read_constraints constraints/$::env(LEVEL).func.sdc
+  report_slacks "routed layout after the ECO, extracted parasitics"
+  set swapped 0
+  foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
+    set cell [way_clock_buffer $way]
+    set master [[$cell getMaster] getName]
+    set before [way_lead $way]
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} size
+    set variants {}
+    foreach vt {L R SL} {
+      if {[[ord::get_db] findMaster ${size}_ASAP7_75t_$vt] ne "NULL"} {
+        lappend variants ${size}_ASAP7_75t_$vt
+      }
+    }
+    unset_dont_use $variants
+    try_masters $way $cell $variants
+    set_dont_use $variants
+    if {[[$cell getMaster] getName] ne $master} {
+      incr swapped
+    }
+    step [format "%s %.1f ps ahead of the mean flop with %s, %.1f ps with %s" [get_full_name $way] $before $master \
+      [way_lead $way] [[$cell getMaster] getName]]
+  }
+  report_slacks "way clock buffers' thresholds set: $swapped"
+  remove_fillers
+  filler_placement $::env(ROUTE_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $eco/final.odb
+  write_def $eco/final.def
+  write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $eco/final.v
 } else {
-  error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute or route, not $::env(ECO_MODE)"
+  error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute, route or leads, not $::env(ECO_MODE)"
 }
