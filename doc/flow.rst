@@ -406,6 +406,8 @@ floorplan        macro keep-out (um)                      2.16        0.27
 floorplan        shortest row kept (um)                   14          14
 floorplan        pin layers                               M5, M3      M4, M6
 placement        target density                           0.62        0.55
+placement        timing-driven buffers kept               none        from 100%
+                                                                      overflow
 placement        signal layers                            M2 to M6    M2 to M7
 placement        clock layers                             M4 to M6    M4 to M7
 placement        input buffers                            BUFx2       at the ECO
@@ -419,7 +421,8 @@ ECO              sessions                                 extract,    by mode an
                                                           hold by     route
                                                           test mode,
                                                           reroute,
-                                                          route
+                                                          route,
+                                                          leads
 ================ ======================================== =========== ============
 
 The clock wires are estimated on M5 (19 ohm/um) in place of the kit's average
@@ -465,7 +468,11 @@ arcs and their flops get hold repair before routing. Repair on global
 routes keeps 45 ps of setup margin (``REPAIR_GRT_SETUP_MARGIN_PS``), the
 gap measured between global routes and the extracted layout in R06.
 Placement puts a buffer at every slice input (485 BUFx2 cells), since
-sign-off wants no input to meet logic directly.
+sign-off wants no input to meet logic directly. The slice's global
+placement keeps none of the buffers that its timing-driven passes insert
+(``PLACE_KEEP_RESIZE_OVERFLOW``). Kept from 63% overflow, they were 1,762
+buffers (155 um2) sized for wires longer than the placement ended with, and
+R17b's cells and macros took 57.2% of the core against at most 57.
 
 The constraints count the port budgets from the registers' mean clock
 arrival, which the timer can give for one mode at a time, so each mode is
@@ -546,7 +553,7 @@ than its buffers.
 ECO on the routed slice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/eco.tcl`` runs in eight sessions (``ECO_MODES``). The first
+``flow/eco.tcl`` runs in ten sessions (``ECO_MODES``). The first
 extracts the routed slice with the kit's rules and writes the SPEF. With
 the extraction in the same session as the routing, the detailed router
 kept none of the standing wires and met about two million violations in
@@ -626,6 +633,16 @@ such pins of nets that kept their wires (DRT-1231), and a pin that still
 has none puts its net back in the queue. In the top's full spine those 517
 nets carried 325 of R18's 363 routing violations; with their wires kept,
 the same routing stopped at 2,083, so both levels route them again.
+
+The last two extract the routed layout and set the way leads once more.
+The detailed routes moved two ways of R17b 13 to 14 ps outside their
+window (59.0 and 59.8 ps), since a clock net that the global route's
+estimate gave 17.7 fF was extracted at 10.9 fF. Each way's clock buffer
+takes the threshold voltage of its size that brings the lead nearest
+45 ps. The kit's variants of a cell differ only in their implant layers, so
+no wire moves, and the fill is placed again to match its new neighbours. On
+a copy of R17b's layout the two ways went to 45.0 and 48.5 ps from LVT to
+RVT buffers, with setup and hold unchanged.
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~

@@ -580,6 +580,10 @@ if {$::env(ECO_MODE) eq "extract"} {
   read_layout $::env(OUT)/final.odb
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $eco/extracted.spef
+} elseif {$::env(ECO_MODE) eq "extract_routed"} {
+  read_layout $eco/final.odb
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $eco/routed.spef
 } elseif {$::env(ECO_MODE) eq "repair"} {
   read_layout $::env(OUT)/final.odb
 
@@ -851,8 +855,6 @@ if {$::env(ECO_MODE) eq "extract"} {
   # threshold variants share their geometry, so no wire moves, and only the
   # fill is placed again, since it follows its neighbours' implant.
   read_layout $eco/final.odb
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $eco/routed.spef
   foreach corner $loaded_corners {
     read_spef -corner $corner $eco/routed.spef
   }
@@ -888,5 +890,5 @@ if {$::env(ECO_MODE) eq "extract"} {
   write_def $eco/final.def
   write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $eco/final.v
 } else {
-  error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute, route or leads, not $::env(ECO_MODE)"
+  error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute, route, extract_routed or leads, not $::env(ECO_MODE)"
 }
