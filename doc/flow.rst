@@ -406,8 +406,6 @@ floorplan        macro keep-out (um)                      2.16        0.27
 floorplan        shortest row kept (um)                   14          14
 floorplan        pin layers                               M5, M3      M4, M6
 placement        target density                           0.62        0.55
-placement        timing-driven buffers kept               none        from 100%
-                                                                      overflow
 placement        signal layers                            M2 to M6    M2 to M7
 placement        clock layers                             M4 to M6    M4 to M7
 placement        input buffers                            BUFx2       at the ECO
@@ -468,11 +466,7 @@ arcs and their flops get hold repair before routing. Repair on global
 routes keeps 45 ps of setup margin (``REPAIR_GRT_SETUP_MARGIN_PS``), the
 gap measured between global routes and the extracted layout in R06.
 Placement puts a buffer at every slice input (485 BUFx2 cells), since
-sign-off wants no input to meet logic directly. The slice's global
-placement keeps none of the buffers that its timing-driven passes insert
-(``PLACE_KEEP_RESIZE_OVERFLOW``). Kept from 63% overflow, they were 1,762
-buffers (155 um2) sized for wires longer than the placement ended with, and
-R17b's cells and macros took 57.2% of the core against at most 57.
+sign-off wants no input to meet logic directly.
 
 The constraints count the port budgets from the registers' mean clock
 arrival, which the timer can give for one mode at a time, so each mode is

@@ -43,11 +43,6 @@ PLACE_TEST_PORTS = test_mode scan_en
 PLACE_STOPPED_INSTANCES =
 PLACE_CONSTANT_BLOCK_PINS =
 PLACE_DENSITY = 0.62
-# The timing-driven passes kept 875 slew buffers inserted at 63% overflow,
-# for wires longer than the placement ended with, and 1,762 such buffers
-# (155 um2) were left in R17b, whose cells and macros ended at 57.2% of the
-# core against at most 57.
-PLACE_KEEP_RESIZE_OVERFLOW = 0
 PLACE_MIN_LAYER = M2
 PLACE_MAX_LAYER = M6
 PLACE_CLOCK_MIN_LAYER = M4
