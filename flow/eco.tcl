@@ -394,6 +394,16 @@ proc buffer_ports {} {
   step "port buffers: [llength $buffered] ([join $buffered { }])"
 }
 
+# fill, then the routed layout, its DEF and its netlist
+proc write_routed {} {
+  filler_placement $::env(ROUTE_FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::eco/final.odb
+  write_def $::eco/final.def
+  write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $::eco/final.v
+}
+
 # hold buffers are numbered on from the resizer's
 proc next_hold_name {} {
   if {![info exists ::hold_number]} {
@@ -840,12 +850,7 @@ if {$::env(ECO_MODE) eq "extract"} {
     step "detailed_route stopped (attempt $attempt), $again more nets routed again"
   }
 
-  filler_placement $::env(ROUTE_FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  write_db $eco/final.odb
-  write_def $eco/final.def
-  write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $eco/final.v
+  write_routed
 } elseif {$::env(ECO_MODE) eq "leads"} {
   # The way leads are set on the touched clock nets' global routes, and
   # detailed routing moved two ways 13 to 14 ps outside their window (R17b:
@@ -883,12 +888,7 @@ if {$::env(ECO_MODE) eq "extract"} {
   }
   report_slacks "way clock buffers' thresholds set: $swapped"
   remove_fillers
-  filler_placement $::env(ROUTE_FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  write_db $eco/final.odb
-  write_def $eco/final.def
-  write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $eco/final.v
+  write_routed
 } else {
   error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute, route, extract_routed or leads, not $::env(ECO_MODE)"
 }
