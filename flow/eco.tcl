@@ -387,17 +387,34 @@ proc buffer_ports {} {
       [$buffer findITerm A] connect $inner
       [$buffer findITerm Y] connect $net
     }
-    $buffer setDoNotTouch 1
     lappend ::edited [$net getName] [$inner getName]
     lappend buffered $name
+  }
+
+  # global_connect skips a cell marked do-not-touch (ODB-0383), so the
+  # supply pins are connected first
+  global_connect
+  foreach name $buffered {
+    [$block findInst port_buffer_[regsub -all {[^A-Za-z0-9_]} $name _]] setDoNotTouch 1
   }
   step "port buffers: [llength $buffered] ([join $buffered { }])"
 }
 
-# fill, then the routed layout, its DEF and its netlist
+# fill, then the routed layout, its DEF and its netlist; cells kept from the
+# resizer are freed for the global connection (ODB-0383)
 proc write_routed {} {
   filler_placement $::env(ROUTE_FILL_CELLS)
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
   global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
   check_placement -verbose
   write_db $::eco/final.odb
   write_def $::eco/final.def
