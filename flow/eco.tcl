@@ -343,8 +343,9 @@ proc insert_cell {master load name} {
 }
 
 # A buffer (ECO_PORT_BUFFER) at each signal port whose net reaches an input
-# pin of anything but a buffer, an input port's logic or an output port's
-# internal loads. A fixed list missed ports whose buffers repair had taken
+# pin of anything but a buffer (an input port's logic or an output port's
+# internal loads), and at each output driven by logic other than a register
+# (R20: ring_out_valid). A fixed list missed ports whose buffers repair had taken
 # out or whose loads hold repair had split (R18: ring_in_node[3], rst_n).
 # Clock ports are left to the tree. The buffer is made by odb for the
 # reason that insert_cell gives and kept from the resizer. The port's net
@@ -362,8 +363,11 @@ proc buffer_ports {} {
     set direct 0
     foreach iterm [$net getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
+      set buffer [expr {[string match BUF* $master] || [string match HB* $master]}]
       if {[$iterm isInputSignal]} {
-        set direct [expr {$direct || !([string match BUF* $master] || [string match HB* $master])}]
+        set direct [expr {$direct || !$buffer}]
+      } elseif {[$bterm getIoType] eq "OUTPUT" && !$buffer} {
+        set direct [expr {$direct || ![regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]}]
       }
     }
     if {!$direct} {
