@@ -502,8 +502,11 @@ proc way_lead {way} {
   return [expr {[mean_flop_latency] - [get_property [way_clock_pin $way] arrival_max_rise]}]
 }
 
+# distance from the window's middle, and a lead outside the window always
+# worse than one inside (R19's leads session kept a way at 50.6 ps)
 proc lead_error {lead} {
-  return [expr {abs($lead - ($::env(ECO_LEAD_MIN_PS) + $::env(ECO_LEAD_MAX_PS)) / 2.0)}]
+  set outside [expr {max(0.0, $::env(ECO_LEAD_MIN_PS) - $lead, $lead - $::env(ECO_LEAD_MAX_PS))}]
+  return [expr {1000.0 * $outside + abs($lead - ($::env(ECO_LEAD_MIN_PS) + $::env(ECO_LEAD_MAX_PS)) / 2.0)}]
 }
 
 # the best of a cell's masters for a way's lead, kept in place
