@@ -402,9 +402,4 @@ registered on their own (794d7d6)       partner (R06).
 ``fpc_sync2``: the stages are           The synthesis body holds each stage inverted, since the kit's
 ``stage1_n`` and ``stage2_n``, held     flops have only QN, so the rtl check found 211 registers
 inverted                                behind the ring's synchronizers differing (R13).
-``fpc_slice_core``: R's ID and valid    Decoded after the pin register, the ID reached the
-are decoded into one flop a miss-status miss-status entries' clock-gate enables through the decode,
-entry ahead of the pin register, in     the tag select and the beat match, and three flow attempts
-place of ``r_valid_q`` and ``r_id_q``   left it 1.2 to 20.6 ps short at sign-off (R15a, R17a, R17b).
-(1fb4d48)
 ======================================= ============================================================

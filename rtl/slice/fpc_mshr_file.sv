@@ -44,7 +44,8 @@ module fpc_mshr_file #(
   output logic [ENTRIES-1:0][92:0] entry_fp,
   output logic [ENTRIES-1:0][39:0] entry_slot_addr,
 
-  input  logic [ENTRIES-1:0]       beat_select,
+  input  logic                     beat_valid,
+  input  logic [4:0]               beat_entry,
   input  logic [255:0]             beat_data,
   input  logic                     beat_error,
   input  logic                     beat_last,
@@ -207,10 +208,12 @@ module fpc_mshr_file #(
     beat_count = 1'b0;
     beat_entry_error = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
-      beat_here[e] = beat_select[e] && (state[e] == READ_WAIT);
-      beat_tag = beat_tag | ({85{beat_select[e]}} & entry_tag[e]);
-      beat_count = beat_count | (beat_select[e] & beat[e]);
-      beat_entry_error = beat_entry_error | (beat_select[e] & error[e]);
+      beat_here[e] = beat_valid && (beat_entry == 5'(e)) && (state[e] == READ_WAIT);
+      if (beat_entry == 5'(e)) begin
+        beat_tag = entry_tag[e];
+        beat_count = beat[e];
+        beat_entry_error = error[e];
+      end
     end
     beat_any = |beat_here;
   end

@@ -206,7 +206,8 @@ module fpc_slice_core #(
   logic [51:0]             p3_rsp_data;
 
   // pin registers of R and B
-  logic [MSHR_ENTRIES-1:0] r_select_q;
+  logic                    r_valid_q;
+  logic [7:0]              r_id_q;
   logic [255:0]            r_data_q;
   logic                    r_error_q;
   logic                    r_last_q;
@@ -509,7 +510,8 @@ module fpc_slice_core #(
     .wb_grant         (wb_grant),
     .entry_fp         (entry_fp),
     .entry_slot_addr  (entry_slot_addr),
-    .beat_select      (r_select_q),
+    .beat_valid       (r_valid_q && (r_id_q[7:5] == slice_id)),
+    .beat_entry       (r_id_q[4:0]),
     .beat_data        (r_data_q),
     .beat_error       (r_error_q),
     .beat_last        (r_last_q),
@@ -595,23 +597,16 @@ module fpc_slice_core #(
   // R and B pins
   always_ff @(posedge clk) begin
     if (rst) begin
+      r_valid_q <= 1'b0;
       b_valid_q <= 1'b0;
     end else begin
+      r_valid_q <= r_valid;
       b_valid_q <= b_valid;
     end
   end
 
-  // R's ID is decoded ahead of its pin register, one flop an entry. Decoded
-  // after it, the ID reached the entries' clock-gate enables through the
-  // decode, the tag select and the beat match, 20 ps late at sign-off.
-  for (genvar entry = 0; entry < MSHR_ENTRIES; entry++) begin : g_r_select
-    always_ff @(posedge clk) begin
-      if (rst) r_select_q[entry] <= 1'b0;
-      else r_select_q[entry] <= r_valid && (r_id[7:5] == slice_id) && (r_id[4:0] == 5'(entry));
-    end
-  end
-
   always_ff @(posedge clk) begin
+    r_id_q <= r_id;
     r_data_q <= r_data;
     r_error_q <= r_resp[1];
     r_last_q <= r_last;

@@ -1,0 +1,99 @@
+R20: the top with trees for test_clk and the lockup clocks, and routed whole after its ECO
+=========================================================================================
+
+The top was built again from its floorplan in ``build/fpc_top`` on R15a's
+slice views (``build/fpc_slice/eco``), with ``make -f flow/stages.mk
+LEVEL=fpc_top THREADS=8 eco`` on commit d0c9997. Synthesis was unchanged
+from R18. The ECO's sessions read the script as it stood at commit 665893d,
+which adds only the slice's leads session and a procedure for writing the
+routed layout. The run judges the top's own fixes; the slice's views are
+R15a's, whose sign-off does not pass, so the top cannot pass either.
+
+Changes since R18
+-----------------
+
+* The keep-out beside the slices is four rows (1.08 um), so that the rows
+  next to the slices lie under the core straps (R18: rails 370 to 553 um
+  between vias, 28.9% of IR drop on VDD).
+* The tree builder gets the three lockup gates' nets and ``test_clk``'s net
+  (R18: six lockup-latch clock pins at 153 ps, and ``test_clk`` driving the
+  controller's 17 registers with no tree).
+* The port lead is 10 ps (R18: 15 ps, three flash-bus registers 57.2 ps
+  ahead of the mean against 55.6).
+* The ECO finds the ports that meet logic from the netlist, after the hold
+  buffers on failing setup paths are taken out, in place of a fixed list
+  (R18: ``ring_in_node[3]`` and ``rst_n`` missed), and keeps the port on
+  its own net (R18: ``ring_out_valid`` driven twice).
+* After the ECO's repairs every signal net is routed again on its guides,
+  the clock nets keeping their wires (``ECO_ROUTE_ALL``; R18's ECO routing
+  of the touched nets stopped at 363 violations in the spine).
+
+Flow
+----
+
+Global routing had no overflow; its repair ended at -32.6 ps of setup with
+hold met. Detailed routing took 38.5 minutes on 8 threads with no
+violation. The ECO, on the flow's extraction::
+
+   eco    89 s: routed layout, extracted parasitics             setup +2.6 ps, hold -5.3 ps
+   eco    98 s: port buffers: 7 (m_axi_arready m_axi_wready ring_in_node[3] ring_in_valid ring_rst_n rst_n scan_en)
+   eco   384 s: functional repair done                          setup +17.0 ps, hold +0.1 ps
+   eco   202 s: setup -15.6 ps, hold 10.0 ps over every mode, 12 slew or load violations
+   eco   215 s: setup 13.7 ps, hold 10.0 ps over every mode, 10 slew or load violations
+   eco    32 s: signal nets routed again: 40025
+
+The route session routed all 40,025 signal nets again in 45.5 minutes and
+ended with no violation.
+
+The route session wrote the seven port buffers with open supply pins:
+the script marked them do-not-touch before any global connection, and
+``global_connect`` skips such cells (ODB-0383). They were connected by a
+one-off session on the written layout (``global_connect`` with the mark
+lifted), and the GDS was written again from its DEF. Commit 69c2685 makes
+the connection before the mark; this layout was not built with it.
+
+Sign-off
+--------
+
+``signoff run -j 6 --out build/signoff/fpc_top_r20 signoff/fpc_top.toml
+--only`` structure, equiv, rtl, grid, placement, slack, clocks, electrical,
+corners, parasitics, sdc, constrained, exceptions, power, ir and lvs. The
+bump sources written again from this layout (``make bump-sources``) equal
+R18's. The DRC deck, the bench, mutants, gate-level runs, routing and
+macros checks were not run::
+
+   PASS  placement, grid, parasitics, slack, corners, lvs, power, constrained, exceptions, sdc
+   FAIL  structure, equiv, rtl, clocks, ir   each only: nothing fails under its pending row
+   OPEN  electrical   15 of 19 items passed
+           fail slew/func/SS: 12 pins over; worst place18091/A 0.4241 ns (at most 0.32), u_hub_3.column_data[48]_reg/SI 0.396 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_out_valid
+
+========================================= ============================ ============================
+item                                      R18                          R20
+========================================= ============================ ============================
+setup and hold, every mode and corner     met                          met (setup +17.1 ps, hold +3.2 ps)
+IR drop, VDD / VSS (limit 1.8%)           28.909% / 7.578%             0.438% / 0.588%
+clock-pin slew, typical (limit 60 ps)     153.2 ps on 6 lockup pins    48.2 ps
+port-register skew (limit 55.6 ps)        57.2 ps, 3 of 1,287 over     50.6 ps, none over
+tree check                                test_clk with no tree        passes
+ports with no buffer                      3                            1 (ring_out_valid)
+data-pin slew over 320 ps, slow corner    7 pins, 334.7 ps             12 pins, 424.1 ps
+structure, equivalence, rtl               fail (ring_out_valid)        pass
+routing violations after the ECO          363                          0
+========================================= ============================ ============================
+
+.. image:: img/top_r20_eco.png
+   :width: 600
+
+What is left
+------------
+
+``ring_out_valid`` is driven by a gate and has no internal load, so the
+netlist test of the ECO found nothing to buffer; since commit c21eba3 the
+test also buffers an output driven by logic other than a register. The twelve slow-corner slew pins are on nets that the ECO did not
+touch and that the last route laid out longer than the extracted layout the
+repair saw (``place18091/A``, and two scan hops out of
+``u_hub_3.column_data[40]`` and ``u_response_merge.out_data_q[44]``); the
+global routes after the ECO's one repair on routes still listed 10 slew or
+load violations, where the slice runs that repair twice. Each is a cause
+for the next top build, which waits for the slice's final views.
