@@ -103,9 +103,9 @@ RV-1  The slice's ECO rerouted every net and lost 137 ps of setup  The tree stag
       edge in the timer.                                           touched nets again on their global routes, and routes only
                                                                    the nets it touched.
 RV-2  Clock-pin slew reached 253 ps in the slice and 150.1 ps at   The slice's leaf clusters are at most 20 um across and 16    R13: clock pins pass in the slice; R17a
-      the top against 60 ps. A gate's flops lie scattered, and its sinks. A data net over its slew limit on its global route is and R17b: data pins pass in the slice;
-      40 um leaf clusters carried 100 to 166 um of wire. Data pins split before the ECO routes it.                              R18: top 7 pins up to 334.7 ps, open
-      reached 455 ps after the ECO's reroute.
+      the top against 60 ps. A gate's flops lie scattered, and its sinks. A data net over its slew limit on its global route is and R17b: data pins pass in the slice; R20
+      40 um leaf clusters carried 100 to 166 um of wire. Data pins split before the ECO routes it.                              on R15a's views: top clock pins 48.2 ps,
+      reached 455 ps after the ECO's reroute.                                                                                   12 data pins up to 424.1 ps, open
 RV-3  The slice's functional IR drop was 2.37% against 0.6%, all   The macro grid puts M5 straps at 1.08 um over each way SRAM  R17b: 0.441% (VSS) and 0.502% (VDD) before
       at the waiting-list register file, a 6 um wide macro that    and at 0.54 um over each register file, tied to the M6       its ECO
       met one strap of each supply.                                straps. Each macro's clock buffer stands under a pair of M5
@@ -121,7 +121,7 @@ RV-6  Flat timing left 41,052 gated flops untimed in shift, read   Untimed endpo
       no path as 0.0 ps, and gave -231.1 ps test-mode hold without without a path fails, and the budgets count from the top's
       a cause.                                                     own registers. The -231.1 ps was top outputs timed against a
                                                                    budget counted from a slice's macro pin.
-RV-7  Port-register skew at the top was 66.4 ps against 55.6 ps on Leads set from extracted figures.                            open (next top build)
+RV-7  Port-register skew at the top was 66.4 ps against 55.6 ps on Leads of 10 ps, judged on the extracted layout.              R20 on R15a's views: 50.6 ps, none over
       439 registers, from 35 ps port leads set on placement
       estimates.
 RV-8  The slices' flops sat +1.4 to +49.8 ps from the top's mean,  A column delay of cells that scale like the slice's own      open (next top build)
@@ -132,12 +132,14 @@ RV-9  The slice's rtl check failed on the reset synchronizer's     The reset syn
 RV-10 Fifteen slice inputs met logic with no buffer.               Placement buffers every input (485 buffers).                 R13
 RV-11 R08's row named no commit, and R12's script was not in the   Every figure kept comes from a run of a committed tree, and  R13
       repository.                                                  the ECO is ``flow/eco.tcl``.
-RV-12 ``r_id_q[4]`` into the entries' clock-gate enables and the   None in the RTL so far. The flow's three attempts (ECO       R17b: r_id_q[2] into a gate's enable -20.6
-      P1 tag to P2 address path missed after the ECO.              margins, repair on global routes, SLVT gates on failing      ps, open
-                                                                   enables) met the enable path on global routes and missed it
-                                                                   after detailed routing (R15a -1.2, R17a -14.2, R17b -20.6
-                                                                   ps).
-RV-13 The top's sign-off IR figure (1.593%) was fed over the M9    Sign-off's sources come from the bump plan, and power is     R11 with the bumps as pads: 2.23%; with
-      straps along their whole length, not from bumps on a 50 um   read over the workload's mixed load.                         M8 and M9 at 12.5 um 1.38% (estimate),
-      pitch, and over the whole run.                                                                                            open
+RV-12 ``r_id_q[4]`` into the entries' clock-gate enables and the   The flow's three attempts (ECO margins, repair on global     R17b: r_id_q[2] into a gate's enable -20.6
+      P1 tag to P2 address path missed after the ECO.              routes, SLVT gates on failing enables) met the enable path   ps; R19 -60.3 ps, reverted; open
+                                                                   on global routes and missed it after detailed routing (R15a
+                                                                   -1.2, R17a -14.2, R17b -20.6 ps). The ID decoded ahead of
+                                                                   the pin register (R19) kept the select's long wires and was
+                                                                   reverted. Next: the beat match's result registered, and the
+                                                                   entries updated a cycle later.
+RV-13 The top's sign-off IR figure (1.593%) was fed over the M9    Sign-off's sources come from the bump plan, and power is     R20 on R15a's views, from the bumps:
+      straps along their whole length, not from bumps on a 50 um   read over the workload's mixed load. The rows beside the     0.438% (VDD) and 0.588% (VSS); R18 28.9%
+      pitch, and over the whole run.                               slices lie under the core straps (a keep-out of four rows).
 ===== ============================================================ ============================================================ ==========================================

@@ -1,5 +1,5 @@
 R20: the top with trees for test_clk and the lockup clocks, and routed whole after its ECO
-=========================================================================================
+==========================================================================================
 
 The top was built again from its floorplan in ``build/fpc_top`` on R15a's
 slice views (``build/fpc_slice/eco``), with ``make -f flow/stages.mk

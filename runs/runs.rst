@@ -57,6 +57,15 @@ R18   fpc_top      c214aeb  on R15a's views,     met       0        met         
                             grid clear of the
                             slice pins, ECO,
                             sign-off (extracted)
+R19   fpc_slice    f9ea34d  R's ID decoded at    -60.3     -518     met         none       0     10,162
+                   (ECO)    the pin, sign-off
+                            (extracted)
+R20   fpc_top      d0c9997  trees for test_clk   met       0        met         none       0     4,342
+                   (ECO)    and the lockup
+                            clocks, all nets
+                            routed after the
+                            ECO, sign-off
+                            (extracted)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -92,4 +101,8 @@ script as finally written; R17b's stages up to routing ran on commit
 c9c9c30. R18's synthesis to routing ran on commit c214aeb and its ECO on
 70da7cb's script; its slacks are sign-off's over every mode, and the DRC
 column counts the ECO's detailed-routing violations (its whole route had
-none).
+none). R19's synthesis ran on commit 1fb4d48, its placement to routing on
+f9ea34d, its ECO's sessions up to routing on 665893d's script and the last
+two on 69c2685's; its slacks are
+sign-off's over every mode (the setup TNS over 26 endpoints). R20's ECO ran
+on commit 665893d's script, and its slacks are sign-off's over every mode.
