@@ -15,21 +15,21 @@ a horizontal spine.
 The slice after its ECO (run R17b): way SRAMs and register files in blue,
 flops orange, other cells grey.
 
-**Status: not signed off.** The slice was rebuilt from its clock tree stage
-with each macro's clock buffer under a pair of M5 straps, and its ECO now
-repairs the touched nets again on their global routes (R17b, commit
-c9c9c30's flow). Its sign-off passes every check but one: setup misses by
-20.6 ps on 12 clock-gate enables decoded from the registered request ID.
-Data-pin slew and the static IR drop, which R15a missed, now pass, hold is
-met in every mode and corner, and DRC, LVS, equivalence, crossings and the
-bench pass. Three attempts in the flow met that path on global routes and
-lost it in detailed routing, so the next attempt is in the RTL (RV-12). The
-top was built again on R15a's slice views (R18): its setup and hold are met
-in every mode and corner on the slice's Liberty views, and its port-register
-skew is within 1.6 ps of the limit, but its ECO's routing left 363
-violations in the spine and an output port buffer that the ECO made wrongly
-(fixed since, not yet rebuilt). The open items are in `signoff/pending` and
-below. The RTL was frozen at commit f00bf86; the changes since, each with
+**Status: not signed off.** The best slice is R17b (commit c9c9c30's
+flow, the RTL as committed): its sign-off passes every check but one, setup,
+which misses by 20.6 ps on 12 clock-gate enables decoded from the
+registered R ID. Hold is met in every mode and corner, and slew, IR drop,
+DRC, LVS, equivalence, crossings and the bench pass. Three attempts in the
+flow met that path on global routes and lost it in detailed routing, and a
+fourth, in the RTL, decoded the ID ahead of its pin register (R19) and
+missed by 60.3 ps, so it was reverted; the next attempt registers the beat
+match's result. The top was built again on R15a's slice views with trees
+for the test clock and the lockup clocks, port buffers found from the
+netlist and every signal net routed again after its ECO (R20): its setup,
+hold, clocks, IR drop, structure, equivalence, rtl and LVS checks pass on
+the slice's Liberty views, its routing has no violation, and 12 data pins
+over the slew limit and one output port without a buffer stay open. The
+open items are in `signoff/pending` and below. The RTL was frozen at commit f00bf86; the changes since, each with
 its reason, are listed in the specification (RTL freeze). Every figure
 below names its run, and each run record gives its commit.
 
@@ -42,19 +42,19 @@ below names its run, and each run record gives its commit.
 | slice cells (synthesis) | 48,000 bar, 24,000 estimate | 33,814 | R13 |
 | top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 27,162 | R07 |
 | miss-status entries | 12 to 20 | 12 | R01 |
-| slice setup, slow corner, sign-off | 0 | -20.6 ps on 12 endpoints (R17a -14.2 ps on 9, R15a -1.2 ps on 1) | R17b |
+| slice setup, slow corner, sign-off | 0 | -20.6 ps on 12 endpoints (R17a -14.2 ps on 9, R15a -1.2 ps on 1; R19 with the reverted RTL change -60.3 ps on 26) | R17b |
 | slice hold, every mode and corner, sign-off | 0 | met (R13 -20.6 ps on 1, R08 -33.6 ps on 20) | R17b |
-| top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner (R11: hold -65.4 ps in the test modes) | R18 |
+| top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner: setup +17.1 ps, hold +3.2 ps (R11: hold -65.4 ps in the test modes) | R20 |
 | top and slices, flat timing in OpenSTA, nothing untimed | 0 | func setup -174.7 ps inside the slices; hold func -33.6 ps (fast); shift and capture -55.4 ps from the top into the slices | R08 and R11, flat run |
-| detailed-routing violations | 0 | slice 0; top 363 after its ECO (0 before it) | R17b, R18 |
-| DRC, LVS, equivalence | sign-off | slice passes; top LVS passes, equivalence fails on the ECO's `ring_out_valid` port buffer | R17b, R18 |
+| detailed-routing violations | 0 | slice 0; top 0 after its ECO (R18 363) | R17b, R20 |
+| DRC, LVS, equivalence | sign-off | slice passes; top LVS, equivalence and rtl pass (DRC not run on R20; R18's passed) | R17b, R20 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R17b |
-| slice macro clocks ahead of the flops | 40 to 50 ps | 59.0, 59.8, 42.6 and 44.3 ps (sign-off's parasitics) | R17b |
-| clock-pin slew, typical corner | 60 ps | slice passes; top 153.2 ps on 6 lockup-latch clock pins | R17b, R18 |
-| port-register skew | 55.6 ps | slice passes; top 57.2 ps on 3 of 1,287 | R17b, R18 |
-| data-pin slew | 320 ps | slice passes; top 334.7 ps, 7 pins (slow) | R17b, R18 |
+| slice macro clocks ahead of the flops | 40 to 50 ps | 59.0, 59.8, 42.6 and 44.3 ps (sign-off's parasitics); the ECO's leads session, on a copy of R17b's layout, 45.0, 48.5, 42.6 and 44.3 ps (the flow's extraction) | R17b |
+| clock-pin slew, typical corner | 60 ps | slice passes; top 48.2 ps (R18 153.2 ps on 6 lockup-latch clock pins) | R17b, R20 |
+| port-register skew | 55.6 ps | slice passes; top 50.6 ps (R18 57.2 ps on 3 of 1,287) | R17b, R20 |
+| data-pin slew | 320 ps | slice passes; top 424.1 ps, 12 pins (slow) | R17b, R20 |
 | hold buffers, all modes together | under 8% of cell area | slice 3.57%; top 9.64% | R17b, R11 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.503% (VDD) at a tree buffer (R15a 0.668%, R06 2.37%); top 28.9% (VDD) and 7.58% (VSS) at the spine's south-east corner, where the rows beside the slices lay outside the cut-back straps (keep-out widened since; R11 on the old grid 2.23%) | R17b, R18 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.503% (VDD) at a tree buffer (R15a 0.668%, R06 2.37%); top 0.438% (VDD) and 0.588% (VSS) from the bumps, on R15a's slice views (R18 28.9% before the keep-out of four rows) | R17b, R20 |
 | SLVT share | at most 32% of cells | slice 14.7%, top 3.7% (routed) | R17b, R11 |
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.2% routed, 1.589 | R17b |
 | top channels | at most 12 um | 4.32 um | R03 |
@@ -115,24 +115,25 @@ The next builds, in order:
 
 * The slice's last setup miss, -20.6 ps from `u_core.r_id_q[2]` into the
   miss-status entries' clock-gate enables (R17b). The path is launched from
-  a flop clocked about 185 ps after the gate and runs through 16 cells of
-  decode and compare. Three attempts in the flow (ECO margins, a repair on
-  the touched nets' global routes, SLVT gates on the failing enables) met
-  it on global routes and lost 27 to 32 ps in detailed routing. The next
-  attempt is the registered ID pre-decoded by location in the RTL, with the
-  bench and mutants run again.
-* The slice's utilization after its ECO (57.2% against 54% within 3 points)
-  and the way SRAMs' leads, which detailed routing moved by up to 14 ps
-  after the ECO set them on global routes.
-* The top on the final slice's views (R18 was built on R15a's). It meets
-  setup and hold in every mode on those views. Open there: the ECO's
-  detailed routing of its touched nets left 363 violations in the spine;
-  the ECO's output port buffer fault, fixed in the script since; 7 data pins
-  at up to 334.7 ps; 3 unbuffered ports; port-register skew 1.6 ps over on
-  3 registers; the lockup latches' and the test clock divider's clocks,
-  which have no tree; the IR drop, 28.9% where the rows beside the slices
-  lay outside the cut-back straps (the keep-out is four rows since, not yet
-  built); then flat timing and the netlist simulations on the final
+  a flop clocked about 185 ps after the gate, through the entry decode, the
+  tag select and the beat match. Three attempts in the flow met it on
+  global routes and lost 27 to 32 ps in detailed routing, and the ID
+  decoded ahead of its pin register (R19) kept the select's long wires and
+  missed by 60.3 ps, so it was reverted. The next attempt registers the
+  beat match's result and updates the entries a cycle later, with the beat
+  count and found flag forwarded to the next beat of the same entry; the
+  bench and mutants must then run again.
+* The slice's utilization after its ECO (R17b 57.2% against 54% within 3
+  points), and the way SRAMs' leads, which the ECO's new leads session sets
+  on the routed layout by the clock buffers' threshold voltage (not yet
+  measured by the figures script on a signed-off slice).
+* The top on the final slice's views (R20 was built on R15a's). Open there:
+  12 data pins at up to 424.1 ps on nets that the ECO did not touch and the
+  final route laid out longer, with 10 slew or load violations left on the
+  global routes after the ECO's single repair on routes (the slice runs
+  two); `ring_out_valid`, driven by a gate, without a port buffer (fixed in
+  the script since); then the DRC deck, flat timing, the hold-buffer share,
+  the column latency figure and the netlist simulations on the final
   netlists.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
