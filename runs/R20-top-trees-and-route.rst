@@ -85,6 +85,27 @@ routing violations after the ECO          363                          0
 .. image:: img/top_r20_eco.png
    :width: 600
 
+Figures
+-------
+
+The figures script on this layout, with sign-off's slow-corner parasitics
+(``build/figures_r20``)::
+
+   ok   slvt_share 4.0%, limit 32%
+   ok   hold_buffer_share all modes: 4992 buffers, 509.3 um2, 7.37%, limit under 8%
+   FAIL u_slice_0 flops +28.3 ps from the top's mean flop, at most 10 ps
+   FAIL u_slice_1 flops +20.9 ps from the top's mean flop, at most 10 ps
+   ok   u_slice_2 flops -1.1 ps from the top's mean flop, at most 10 ps
+   FAIL u_slice_4 flops +30.3 ps from the top's mean flop, at most 10 ps
+   FAIL u_slice_5 flops +20.4 ps from the top's mean flop, at most 10 ps
+
+Slices 3, 6 and 7 are within 2.9 ps. The hold lists beside the database
+are the tree and global-route stages' own, so the per-mode split leaves out
+the ECO's 202 buffers, which the total counts. The tree stage had put
+every column within 5.3 ps of the top's flops on placement estimates; on
+the extracted layout the two western columns, whose wire pairs span 133
+and 139 um, arrive 20 to 30 ps late.
+
 What is left
 ------------
 

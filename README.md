@@ -52,10 +52,11 @@ below names its run, and each run record gives its commit.
 | slice macro clocks ahead of the flops | 40 to 50 ps | 59.0, 59.8, 42.6 and 44.3 ps (sign-off's parasitics); the ECO's leads session, on a copy of R17b's layout, 45.0, 48.5, 42.6 and 44.3 ps (the flow's extraction) | R17b |
 | clock-pin slew, typical corner | 60 ps | slice passes; top 48.2 ps (R18 153.2 ps on 6 lockup-latch clock pins) | R17b, R20 |
 | port-register skew | 55.6 ps | slice passes; top 50.6 ps (R18 57.2 ps on 3 of 1,287) | R17b, R20 |
+| slices' flops against the top's mean flop, slow corner | within 10 ps | columns 2 and 3 within 2.9 ps; columns 0 and 1 +20.4 to +30.3 ps (R11 up to +49.8 ps) | R20 |
 | data-pin slew | 320 ps | slice passes; top 424.1 ps, 12 pins (slow) | R17b, R20 |
-| hold buffers, all modes together | under 8% of cell area | slice 3.57%; top 9.64% | R17b, R11 |
+| hold buffers, all modes together | under 8% of cell area | slice 3.57%; top 7.37% (R11 9.64%) | R17b, R20 |
 | static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.503% (VDD) at a tree buffer (R15a 0.668%, R06 2.37%); top 0.438% (VDD) and 0.588% (VSS) from the bumps, on R15a's slice views (R18 28.9% before the keep-out of four rows) | R17b, R20 |
-| SLVT share | at most 32% of cells | slice 14.7%, top 3.7% (routed) | R17b, R11 |
+| SLVT share | at most 32% of cells | slice 14.7%, top 4.0% (routed) | R17b, R20 |
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.2% routed, 1.589 | R17b |
 | top channels | at most 12 um | 4.32 um | R03 |
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
@@ -132,9 +133,10 @@ The next builds, in order:
   final route laid out longer, with 10 slew or load violations left on the
   global routes after the ECO's single repair on routes (the slice runs
   two); `ring_out_valid`, driven by a gate, without a port buffer (fixed in
-  the script since); then the DRC deck, flat timing, the hold-buffer share,
-  the column latency figure and the netlist simulations on the final
-  netlists.
+  the script since); the slices of columns 0 and 1 clocked 20.4 to 30.3 ps
+  after the top's mean flop on the extracted layout, where the tree stage's
+  estimates had them within 5.3 ps (limit 10 ps); then the DRC deck, flat
+  timing and the netlist simulations on the final netlists.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
