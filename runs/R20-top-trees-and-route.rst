@@ -106,6 +106,28 @@ every column within 5.3 ps of the top's flops on placement estimates; on
 the extracted layout the two western columns, whose wire pairs span 133
 and 139 um, arrive 20 to 30 ps late.
 
+Flat timing
+-----------
+
+``make flat-timing`` with R15a's slice netlist and sign-off parasitics and
+this top's (``build/flat_r20``)::
+
+   mode     corner  setup WNS    setup TNS   hold WNS     hold TNS  untimed  result
+   func     slow         -8.2         -8.2       10.2          0.0        0  FAIL
+   func     fast      (189.8)        (0.0)      -52.8     -10414.1        0  FAIL
+   shift    slow       1310.8          0.0       10.0          0.0        0  pass
+   shift    fast     (1778.0)        (0.0)      -46.8      -2303.5        0  FAIL
+   capture  slow       1838.4          0.0        8.9          0.0        0  pass
+   capture  fast     (2176.7)        (0.0)      -46.8     -13049.6        0  FAIL
+
+The hold misses are on the top's paths into the slices' port registers
+(worst ``u_slice_4/u_core.u_rsp_queue.credit_in_reg/D``), in every column,
+where the top's sign-off on the slice's fast Liberty view, written in a
+session of its own, met hold at +3.2 ps. What makes that 56 ps gap was not
+found in this run. The setup miss is ``scan_out[6]`` in the functional
+mode. The slices' own paths inside them meet setup by 2.4 ps flat (R15a's
+slice missed by 1.2 ps at its own sign-off).
+
 What is left
 ------------
 

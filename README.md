@@ -45,7 +45,7 @@ below names its run, and each run record gives its commit.
 | slice setup, slow corner, sign-off | 0 | -20.6 ps on 12 endpoints (R17a -14.2 ps on 9, R15a -1.2 ps on 1; R19 with the reverted RTL change -60.3 ps on 26) | R17b |
 | slice hold, every mode and corner, sign-off | 0 | met (R13 -20.6 ps on 1, R08 -33.6 ps on 20) | R17b |
 | top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner: setup +17.1 ps, hold +3.2 ps (R11: hold -65.4 ps in the test modes) | R20 |
-| top and slices, flat timing in OpenSTA, nothing untimed | 0 | func setup -174.7 ps inside the slices; hold func -33.6 ps (fast); shift and capture -55.4 ps from the top into the slices | R08 and R11, flat run |
+| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup -8.2 ps (scan_out[6]); hold at the fast corner -52.8 ps (func) and -46.8 ps (shift, capture) from the top into the slices' port registers, against +3.2 ps on the slice's Liberty views | R15a and R20, flat run |
 | detailed-routing violations | 0 | slice 0; top 0 after its ECO (R18 363) | R17b, R20 |
 | DRC, LVS, equivalence | sign-off | slice passes; top LVS, equivalence and rtl pass (DRC not run on R20; R18's passed) | R17b, R20 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R17b |
@@ -135,8 +135,11 @@ The next builds, in order:
   two); `ring_out_valid`, driven by a gate, without a port buffer (fixed in
   the script since); the slices of columns 0 and 1 clocked 20.4 to 30.3 ps
   after the top's mean flop on the extracted layout, where the tree stage's
-  estimates had them within 5.3 ps (limit 10 ps); then the DRC deck, flat
-  timing and the netlist simulations on the final netlists.
+  estimates had them within 5.3 ps (limit 10 ps); flat hold at the fast
+  corner, -52.8 ps into the slices' port registers where the top's sign-off
+  on the slice's Liberty views meets +3.2 ps, a gap whose cause is not yet
+  found; then the DRC deck and the netlist simulations on the final
+  netlists.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
