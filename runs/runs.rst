@@ -66,6 +66,10 @@ R20   fpc_top      d0c9997  trees for test_clk   met       0        met         
                             routed after the
                             ECO, sign-off
                             (extracted)
+R21   fpc_slice    665893d  R17b's layout, way   -20.6     -118     met         none       0     10,241
+                   (ECO)    leads set on the
+                            routed extraction,
+                            sign-off (extracted)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -106,3 +110,6 @@ f9ea34d, its ECO's sessions up to routing on 665893d's script and the last
 two on 69c2685's; its slacks are
 sign-off's over every mode (the setup TNS over 26 endpoints). R20's ECO ran
 on commit 665893d's script, and its slacks are sign-off's over every mode.
+R21 is R17b's layout with the ECO's last two sessions run on a copy of it,
+the extraction on commit 26a948a's script and the leads session on
+665893d's; its slacks are sign-off's over every mode.
