@@ -162,7 +162,9 @@ plusargs                      drives and checks
                               order. On every slice, three lists of 12 lookups released one after another
                               under hits to that slice and to the other slice of its column.
 ``+test=errors``              On every slice, SLVERR on either beat (both lookups ERROR, READ_ERRORS counts
-                              each failed read) and on a write-back (WB_ERRORS 1, the index answers). SLVERR
+                              each failed read), SLVERR on the first beat alone in each of the 12 miss-status
+                              entries in turn (READ_ERRORS 12), and on a write-back (WB_ERRORS 1, the index
+                              answers). SLVERR
                               with two inserts on the list (lookups ahead ERROR, later ones the insert, then
                               a hit). PARITY_INJECT on bits 127, 126, 125, 124, 101, 63, 40, 39, 20 and 0 of
                               an insert, rotated over the slices (ARM clears, the lookup misses and reads

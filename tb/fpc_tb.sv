@@ -32,6 +32,8 @@ module fpc_tb;
   localparam int KIND_MATCH = 1;
   localparam int KIND_BAD_PARITY = 4;
 
+  localparam int MSHR_ENTRIES = 12;
+
   localparam realtime RESET_LENGTH = 40.0ns;
 
   logic clk;
@@ -1802,6 +1804,71 @@ module fpc_tb;
         settle("lookup after a read error");
       end
       ring_expect(slice, READ_ERRORS, 32'hffff, 32'd2, "READ_ERRORS after two failed reads");
+    end
+
+    // first-beat error in each miss-status entry
+    // entries are taken lowest free first, so held misses below fix the errored read's entry
+    for (slice = 0; slice < 8; slice++) begin
+      ring_write(slice, READ_ERRORS, 32'd0);
+      for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+        bit [39:0] held [$];
+        int answers;
+        bit answered;
+        bit found;
+
+        for (int n = 0; n < entry; n++) begin
+          x = planted(slice, fresh_set(slice), KIND_MATCH);
+          held.push_back(u_model.bucket_address(x));
+          u_mem.hold_read[held[n]] = 1'b1;
+          void'(lookup(x));
+        end
+        foreach (held[n])
+          wait_reads(held[n], 1, 300, "first-beat error, held reads");
+
+        f = planted(slice, fresh_set(slice), KIND_MATCH);
+        bucket = u_model.bucket_address(f);
+        u_mem.hold_read[bucket] = 1'b1;
+        u_mem.read_error[bucket] = 2'b01;
+        group = new_group();
+        void'(lookup_expect(f, ERROR, 40'd0, group));
+
+        // admission needs a free entry even for a lookup that would merge, so with
+        // every entry taken a second lookup waits until the errored entry is freed
+        // and then reads again. The last entry is given one lookup only.
+        answers = entry < MSHR_ENTRIES - 1 ? 2 : 1;
+        if (answers == 2)
+          void'(lookup_expect(f, ERROR, 40'd0, group));
+        wait_reads(bucket, 1, 300, "first-beat error");
+        wait_cycles(10);
+
+        // entry number from the read's ID
+        found = 1'b0;
+        foreach (u_mem.reads[i])
+          if (u_mem.reads[i].addr == bucket && u_mem.reads[i].held) begin
+            found = 1'b1;
+            if (u_mem.reads[i].id[4:0] != 5'(entry))
+              fail($sformatf("slice %0d: errored read in entry %0d, expected %0d", slice,
+                             u_mem.reads[i].id[4:0], entry));
+          end
+        if (!found)
+          fail($sformatf("slice %0d, entry %0d: errored read not held", slice, entry));
+
+        void'(u_mem.release_read(bucket, cycle + 2, cycle + 3));
+        for (int waited = 0; waited < 300; waited++) begin
+          answered = u_req.group_answers.exists(group) && u_req.group_answers[group] == answers;
+          if (answered)
+            break;
+          @(posedge clk);
+        end
+        if (!answered)
+          fail($sformatf("slice %0d, entry %0d: lookups on the errored read not answered", slice, entry));
+
+        foreach (held[n])
+          void'(u_mem.release_read(held[n], cycle + 2 + 2 * n, cycle + 3 + 2 * n));
+        settle("first-beat error in each entry");
+      end
+      ring_expect(slice, READ_ERRORS, 32'hffff, 32'(MSHR_ENTRIES),
+                  "READ_ERRORS after a first-beat error in each entry");
     end
     slice = 1;
 
