@@ -27,7 +27,7 @@ structure, placement, grid, routing, ir, drc, lvs, parasitics, slack,
 clocks, electrical and goals; the bench, coverage and mutants had run on
 this RTL for R17b and again before R19's change::
 
-   PASS  placement, size, structure, grid, equiv, lvs, electrical, parasitics, routing, rtl, clocks
+   PASS  placement, size, structure, grid, equiv, lvs, electrical, parasitics, routing, rtl, clocks, drc, goals, ir
    OPEN  slack        68 of 69 items passed
            fail setup/func/SS: -0.020586 ns (at least 0), u_core.r_id_q[2]_reg/QN to _59541_/ENA; 12 of 12114 endpoints miss, by 0.118 ns in all
 
@@ -46,9 +46,10 @@ item                                    R17b               R21
 way leads (sign-off's parasitics)       59.0, 59.8, 42.6,  45.0, 48.5, 42.6,
                                         44.3 ps            44.3 ps
 setup, slow corner                      -20.6 ps           -20.6 ps
+IR drop, VDD / VSS (limit 0.6%)         0.503% / 0.440%    0.503% / 0.440%
 slew, capacitance, port buffers         pass               pass
-LVS, equivalence, rtl, routing          pass               pass
+DRC deck, LVS, equivalence, rtl         pass               pass
 ======================================= ================== ==================
 
 The two RVT buffers sit among LVT cells, and the fill was placed again to
-match their implant.
+match their implant; the DRC deck ran its 258 rules with no marker.
