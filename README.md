@@ -15,25 +15,25 @@ a horizontal spine.
 The slice after its ECO (run R17b): way SRAMs and register files in blue,
 flops orange, other cells grey.
 
-**Status: not signed off.** The best slice is R17b (commit c9c9c30's
-flow, the RTL as committed) with the ECO's new leads session run on its
-layout (R21), which brought the way SRAMs' clock leads inside 40 to 50 ps.
-Its sign-off passes every check but one, setup,
-which misses by 20.6 ps on 12 clock-gate enables decoded from the
-registered R ID. Hold is met in every mode and corner, and slew, IR drop,
-DRC, LVS, equivalence, crossings and the bench pass. Three attempts in the
-flow met that path on global routes and lost it in detailed routing, and a
-fourth, in the RTL, decoded the ID ahead of its pin register (R19) and
+**Status: not signed off.** The best slice is R17b (commit c9c9c30's flow, the
+RTL as committed) with the ECO's new leads session run on its layout (R21),
+which brought the way SRAMs' clock leads inside 40 to 50 ps. R17b's sign-off
+passed every check but one, setup, which misses by 20.6 ps on 12 clock-gate
+enables decoded from the registered R ID, and R21's run of the layout and
+timing checks gave the same. Hold is met in every mode and corner, and slew,
+IR drop, DRC, LVS, equivalence, crossings and the bench pass. Three attempts
+in the flow met that path on global routes and lost it in detailed routing,
+and a fourth, in the RTL, decoded the ID ahead of its pin register (R19) and
 missed by 60.3 ps, so it was reverted; the next attempt registers the beat
-match's result. The top was built again on R15a's slice views with trees
-for the test clock and the lockup clocks, port buffers found from the
-netlist and every signal net routed again after its ECO (R20): its setup,
-hold, clocks, IR drop, structure, equivalence, rtl and LVS checks pass on
-the slice's Liberty views, its routing has no violation, and 12 data pins
-over the slew limit and one output port without a buffer stay open. The
-open items are in `signoff/pending` and below. The RTL was frozen at commit f00bf86; the changes since, each with
-its reason, are listed in the specification (RTL freeze). Every figure
-below names its run, and each run record gives its commit.
+match's result. The top was built again on R15a's slice views with trees for
+the test clock and the lockup clocks, port buffers found from the netlist and
+every signal net routed again after its ECO (R20): its setup, hold, clocks, IR
+drop, structure, equivalence, rtl and LVS checks pass on the slice's Liberty
+views, its routing has no violation, and 12 data pins over the slew limit and
+one output port without a buffer stay open. The open items are in
+`signoff/pending` and below. The RTL was frozen at commit f00bf86; the changes
+since, each with its reason, are listed in the specification (RTL freeze).
+Every figure below names its run, and each run record gives its commit.
 
 ## Targets and results
 
