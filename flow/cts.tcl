@@ -462,6 +462,39 @@ foreach gate $gates {
 }
 puts [format "clock gates within %.1f ps of the mean flop" $worst]
 
+# The feeds come in steps of one tree buffer, and a gate left between two
+# steps stays early: two of the request queue's gates at 23 ps ahead of the
+# mean put its port registers 63.6 ps ahead of the ports' mean on R22's
+# extraction, against sign-off's 55.6 ps. Such a gate gets delay buffers
+# ahead of its clock pin, one at a time while each brings it nearer.
+set trimmed 0
+foreach gate $gates {
+  set clock_pin [get_pins "[$gate getName]/CLK"]
+  lassign [$gate getLocation] x y
+  set error [expr {[mean_arrival $gate_pins($gate)] - $flop_latency}]
+  set before $error
+  set added 0
+  while {$error < -$::env(CTS_GATE_TRIM_PS)} {
+    incr trimmed
+    set buffer [insert_buffer -load_pins [list $clock_pin] -buffer_cell $::env(CTS_GATE_TRIM_BUFFER) \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name gate_delay_$trimmed -net_name gate_delay_net_$trimmed]
+    estimate_parasitics -placement
+    set now [expr {[mean_arrival $gate_pins($gate)] - $flop_latency}]
+    if {abs($now) >= abs($error)} {
+      remove_buffers $buffer
+      estimate_parasitics -placement
+      break
+    }
+    set error $now
+    incr added
+  }
+  if {$added} {
+    puts [format "%s: %d delay buffers ahead of the gate, %+.1f ps to %+.1f ps from the mean flop" \
+      [$gate getName] $added $before $error]
+  }
+}
+
 repair_clock_nets
 detailed_placement
 check_placement -verbose

@@ -67,6 +67,9 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 16
 CTS_CLUSTER_DIAMETER_UM = 20
 CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
+# a clock gate left more than this ahead of the mean flop gets delay buffers
+CTS_GATE_TRIM_PS = 8
+CTS_GATE_TRIM_BUFFER = BUFx2_ASAP7_75t_L
 # Stitched by place alone, the chains gave 3,181 scan hops that needed hold
 # delay in the functional mode (4,124 buffers) once the tree was built, so
 # they are stitched again by leaf net, within windows along each run.
