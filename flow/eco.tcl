@@ -467,7 +467,25 @@ proc move_hold_cells {} {
     while {$index < [llength $long] && $index < [llength $short] && [lindex $long $index] eq [lindex $short $index]} {
       incr index
     }
+    # A path that is its own hold path has no other input to take the hold
+    # cells, so they are taken out and hold is mended after the moves (R23:
+    # fw_in[93] missed setup by 14.6 ps through a 161 ps HB4 cell where
+    # hold had 59 ps to spare without it).
     if {$index >= [llength $long] || $index >= [llength $short]} {
+      foreach pin_name $long {
+        set pin [exact_pin $pin_name]
+        if {$pin eq ""} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm isOutputSignal] && [regexp {^hold\d+$} [[$iterm getInst] getName]]
+            && [llength [[$iterm getNet] getBTerms]] == 0} {
+          set cell_name [[$iterm getInst] getName]
+          remove_buffer [$iterm getInst]
+          incr moved
+          step "hold cell $cell_name of $name taken out"
+        }
+      }
       continue
     }
     set entry [sta::sta_to_db_pin [exact_pin [lindex $short $index]]]

@@ -26,9 +26,11 @@ FLOORPLAN_PIN_EDGE_MARGIN_UM = 2
 FLOORPLAN_PINS_WEST = ring_in_* ring_out_* dp_req_* dp_rsp_* clk rst_n ring_clk ring_rst_n test_clk test_mode scan_en \
   scan_in fw_in
 # the column clock muxes and phase selects go under their columns' clock
-# pins, and the test clock controller beside test_clk
-FLOORPLAN_SCRIPTS = flow/clock_muxes.py flow/test_clock.py
+# pins, the test clock controller beside test_clk, and the flash bus's
+# registers beside their ports
+FLOORPLAN_SCRIPTS = flow/clock_muxes.py flow/test_clock.py flow/flash_bus.py
 FLOORPLAN_TEST_CLOCK_MARGIN_UM = 2
+FLOORPLAN_FLASH_BUS_MARGIN_UM = 2
 FLOORPLAN_PINS_EAST = fw_out m_axi_ar* m_axi_r* m_axi_aw* m_axi_w* m_axi_b* scan_out
 
 # power grid
