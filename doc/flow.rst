@@ -127,6 +127,14 @@ each slice. Ending at the slice's edge, the M5 straps of R16 lay beside the
 northern slices' M5 pins along the whole edge, and detailed routing kept 118
 spacing and short violations there.
 
+The floorplan script places a few cells itself and fixes them: the column
+clock muxes under their columns' clock pins, the test clock controller
+beside ``test_clk``, and the flash bus's two register stages in the rows of
+their ports, 2 um in from the west and east edges. A first-stage register
+costs the same wire anywhere on the line between its two far pins, so the
+placer spread R23's up to 219 um from the west edge (164 of 272 beyond
+40 um), and ``fw_in[93]`` missed setup by 14.6 ps on that wire.
+
 Clocking and constraints
 ------------------------
 
@@ -466,6 +474,16 @@ of prediction and measurement. A gate keeps the tree builder's own feed
 where no round does better. In R13 the gates' flops ended within 22.6 ps
 of the mean.
 
+The feeds come in steps of one tree buffer, so a gate can be left between
+two steps. In R22 two of the request queue's gates stayed 23 ps ahead of the
+mean flop, and their port registers came out 63.6 ps ahead of the ports'
+mean on the extraction, against sign-off's 55.6 ps. A gate left more than
+8 ps ahead (``CTS_GATE_TRIM_PS``) gets a BUFx2 ahead of its clock pin, and
+another while each brings it nearer the mean. On R22's placement ten gates
+took one buffer each and came within 10 ps of the mean, and the port
+registers' spread on placement estimates went from 39.7 ps early and
+51.7 ps late of their mean to 24.4 and 43.8 ps.
+
 The slice's shift session frees the clock gates' SE pins from case
 analysis: its constraints hold ``scan_en`` at 1 at the port, so the case
 moves from the port to the flops' SE pins, and the gates keep their plain
@@ -653,7 +671,10 @@ two HB4xp67 cells after the gate where the fill's fingerprint joins the set
 compare's select, and the repairs on global routes keep every buffer. The
 session compares each failing endpoint's worst setup path with its worst
 hold path and moves the hold cells of their shared part, in order, ahead
-of the gate input where the hold path enters. It then splits the nets
+of the gate input where the hold path enters. Where the worst hold path is
+the setup path itself, as from an input port to its register, no other
+input can take the delay, and the hold cells are taken out for the hold
+mend below to judge again. It then splits the nets
 still over their slew or load limit, sizes drivers, mends hold, and routes
 only the nets it touched, with the scan-enable nets. On a copy of R22's
 layout it moved one cell and touched 11 nets, and sign-off then read setup
