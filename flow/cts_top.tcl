@@ -36,8 +36,6 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_ROOT_B
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets
-estimate_parasitics -placement
 report_worst_slack -max
 
 # the top's own flops on a clock, by their clock pins
@@ -153,6 +151,13 @@ foreach clock {clk ring_clk} {
   }
 }
 puts "leaf groups split off: $splits"
+
+# Long wires are buffered only once the leaves are split. Buffered first,
+# a register that the tree builder had clustered 260 um from its leaf
+# buffer sat alone behind two wire buffers, where the split could not see
+# it, and ten such clock pins had 131 ps of slew at sign-off (R23).
+estimate_parasitics -placement
+repair_clock_nets
 estimate_parasitics -placement
 
 # The port budgets count from the registers' mean clock arrival, with a
