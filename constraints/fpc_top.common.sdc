@@ -25,6 +25,11 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The slice's view gives its input pins no transition limit, and R23 drove
+# u_slice_3/req_valid at 334 ps unseen. The slice buffers every input with
+# a kit cell, and the kit's limit of 320 ps is set on the whole design.
+set_max_transition 320 [current_design]
+
 # The slices tie these outputs, so their timing model has no arc from them
 # and the hub registers behind them would count as unconstrained. The values
 # are the slice's own: entry numbers below 12, and a written-back entry
