@@ -910,7 +910,56 @@ foreach port {clk ring_clk} {
     set offsets [column_offsets $column $port $top $insertion]
     puts [format "  column %d: %d delay buffers, %d wire pairs over %.1f um, slices' flops %+.1f ps from the top's (slow), %+.1f ps (fast)" \
       $column [llength $cells] [llength $pairs] [expr {[llength $pairs] ? $span : 0}] {*}$offsets]
+    dict set column_cells $port $column $cells
   }
+}
+
+# In the test modes one phase reaches both muxes of a column, and the
+# slice is timed with it at both clock pins together. The ring_clk columns
+# carried 2 to 5 more delay buffers after their muxes than the clk columns,
+# and flat timing of R23 found each slice's ring_clk pin 72 to 93 ps after
+# its clk pin, with hold failing inside the slices by up to 47.2 ps. Delay
+# buffers of a ring_clk column move from after its mux to its functional
+# input, which keeps the functional arrival, until the paths below the two
+# muxes match.
+proc below_mux {column port} {
+  set mux [get_pins u_test_clock.u_col${column}_${port}_mux.u_mux/Y]
+  set total 0.0
+  foreach slice [list $column [expr {$column + 4}]] {
+    set total [expr {$total + [corner_latency [get_pins u_slice_$slice/$port] $port slow]}]
+  }
+  return [expr {$total / 2 - [corner_latency $mux $port slow]}]
+}
+
+set feeds 0
+for {set column 0} {$column < 4} {incr column} {
+  set cells [dict get $column_cells ring_clk $column]
+  set mux [$block findInst "u_test_clock.u_col${column}_ring_clk_mux.u_mux"]
+  lassign [$mux getLocation] x y
+  estimate_parasitics -placement
+  set gap [expr {[below_mux $column ring_clk] - [below_mux $column clk]}]
+  set before $gap
+  set moved 0
+  while {$gap > 0 && [llength $cells] > 1} {
+    remove_named [lindex $cells end]
+    set cells [lrange $cells 0 end-1]
+    incr feeds
+    set feed [insert_buffer -load_pins [get_pins u_test_clock.u_col${column}_ring_clk_mux.u_mux/A1] \
+      -buffer_cell $::env(CTS_COLUMN_DELAY_BUFFER) -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name column_feed_$feeds -net_name column_feed_net_$feeds]
+    estimate_parasitics -placement
+    set after [expr {[below_mux $column ring_clk] - [below_mux $column clk]}]
+    if {abs($after) >= abs($gap)} {
+      remove_named [get_full_name $feed]
+      lappend cells [add_delay_cell $mux [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      estimate_parasitics -placement
+      break
+    }
+    set gap $after
+    incr moved
+  }
+  puts [format "  column %d: %d ring_clk delay buffers moved ahead of the mux, ring_clk pins %+.1f ps from the clk pins below the muxes (slow), %+.1f before" \
+    $column $moved $gap $before]
 }
 
 detailed_placement
