@@ -52,6 +52,25 @@ proc top_flop_clock {pin clock} {
   return 0
 }
 
+# the flops and the clock gates that a leaf net drives
+proc sink_clock_pins {net clock} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_property [get_cells [get_full_name [$pin instance]]] ref_name]
+    if {[string match ICG* $cell] && [get_property $pin lib_pin_name] eq "CLK"} {
+      foreach pin_clock [get_property $pin clocks] {
+        if {[get_name $pin_clock] eq $clock} {
+          lappend pins $pin
+          break
+        }
+      }
+    } elseif {[top_flop_clock $pin $clock]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc register_clock_pins {net clock} {
   set pins {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -93,14 +112,23 @@ proc leaf_nets {clock} {
 # The tree builder clustered the spine's sparse flops over up to 270 um,
 # and their clock pins saw 200 ps of slew. A leaf net whose registers
 # spread wider than a cluster is split by place, each further group behind
-# a buffer of its own at its centre.
+# a buffer of its own at its centre. Clock gates count as the leaf's sinks
+# too: R23's leaves held gates up to 207 um apart, with 110 to 136 ps of
+# slew at their clock pins and up to 82 ps at the flops behind them.
 set span_limit $::env(CTS_LEAF_SPAN_UM)
 set splits 0
 foreach clock {clk ring_clk} {
-  foreach name [leaf_nets $clock] {
+  set names {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set names [get_full_name $net] 1
+    }
+  }
+  foreach name [dict keys $names] {
     set net [get_nets $name]
     set places {}
-    foreach pin [register_clock_pins $net $clock] {
+    foreach pin [sink_clock_pins $net $clock] {
       lappend places [list {*}[pin_place $pin] $pin]
     }
     set groups {}
