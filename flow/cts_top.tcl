@@ -370,7 +370,26 @@ proc gate_registers {gate} {
   return $pins
 }
 
+# a clock pin moved up the tree, one buffer at a time, while its registers
+# come after the limit
+proc move_up {iterm pins limit} {
+  set steps 0
+  while {[mean_arrival $pins] > $limit} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    estimate_parasitics -placement
+    incr steps
+  }
+  return $steps
+}
+
 set moved_gates 0
+set gate_drivers 0
 set flop_mean [mean_flop_latency clk arrival_max_rise]
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set name [get_full_name $gate]
@@ -385,18 +404,23 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
   set iterm [sta::sta_to_db_pin $clock_pin]
   set before [mean_arrival $pins]
-  set steps 0
   # a gate whose registers are already ahead of the mean stays where it is
-  while {[mean_arrival $pins] > $goal + $::env(CTS_PORT_LEAD_PS)} {
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
+  set steps [move_up $iterm $pins [expr {$goal + $::env(CTS_PORT_LEAD_PS)}]]
+
+  # Moved onto a trunk net, a gate can stand far from its driver: R23's
+  # _38849_ stood 120 um from it with 110 ps of slew at its clock pin. Such
+  # a gate gets a driver of its own beside it, which moves up in its place.
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$steps && $driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] gate_x gate_y
+    if {(abs($driver_x - $gate_x) + abs($driver_y - $gate_y)) / 1000.0 > $span_limit} {
+      incr gate_drivers
+      set buffer [insert_buffer -load_pins [list $clock_pin] -buffer_cell $::env(CTS_LEAF_BUFFER) \
+        -location [pin_place $clock_pin] -buffer_name gate_driver_$gate_drivers -net_name gate_driver_net_$gate_drivers]
+      estimate_parasitics -placement
+      incr steps [move_up [[sta::sta_to_db_inst $buffer] findITerm A] $pins [expr {$goal + $::env(CTS_PORT_LEAD_PS)}]]
     }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $upper
-    estimate_parasitics -placement
-    incr steps
   }
   set delays 0
   set count [expr {int(floor(($goal - [mean_arrival $pins]) / $::env(CTS_BALANCE_STEP_PS)))}]
@@ -414,7 +438,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   puts [format "  gate %s: %d registers, %.1f ps, moved up %d buffers, %d delay buffers, now %.1f ps (goal %.1f)" \
     $name [llength $pins] $before $steps $delays [mean_arrival $pins] $goal]
 }
-puts "clock gates of input registers moved up: $moved_gates"
+puts "clock gates of input registers moved up: $moved_gates, $gate_drivers with a driver of their own"
 
 # A pin's clock latency at a corner as sign-off takes it, midway between
 # its early and late arrival, in ps.
@@ -968,7 +992,7 @@ for {set column 0} {$column < 4} {incr column} {
   set gap [expr {[below_mux $column ring_clk] - [below_mux $column clk]}]
   set before $gap
   set moved 0
-  while {$gap > 0 && [llength $cells] > 1} {
+  while {$gap > 0 && [llength $cells] > 0} {
     remove_named [lindex $cells end]
     set cells [lrange $cells 0 end-1]
     incr feeds
