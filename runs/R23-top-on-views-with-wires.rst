@@ -151,6 +151,94 @@ One endpoint misses setup by 9.7 ps on the last extraction, where the
 extraction before the repair on the routed layout read +4.6 ps: the flash
 bus input ``fw_in[93]`` into ``u_flash_bus.west_q[93]_reg/D``, through a
 hold cell (HB4xp67, 161.4 ps) and two wire buffers, with the register
-clocked at 643.7 ps against the port's 738.0 ps. Whether the repair's
-edits or the new routes moved it was not read at this landing. The GDS was written. Sign-off and
-flat timing were not run on this layout.
+clocked at 643.7 ps against the port's 738.0 ps. The GDS was written.
+
+Sign-off
+--------
+
+``signoff run -j 4 -D layout=build/t10_top -D slice=build/s10t_leads/eco
+-D slice_model=build/s10t_leads/eco/final_logic.v`` (commit a9f3fcc, which
+gives the top's configuration a layout variable as the slice's has) with
+size, equiv, rtl, structure, placement, macros, grid, routing, power, ir,
+drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions, crossings, goals and levels::
+
+   PASS  size, structure, placement, crossings, equiv, grid, macros, parasitics,
+         corners, routing, rtl, lvs, power, exceptions, constrained, sdc, ir
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row fpc_top:electrical: remove the row
+   FAIL  slack        47 of 48 items passed
+           fail setup/func/SS: -0.014641 ns (at least 0), fw_in[93] to u_flash_bus.west_q[93]_reg/D;
+           1 of 24233 endpoints miss
+   FAIL  clocks       15 of 18 items passed
+           fail slew/func/TT: 131.24 ps (at most 60), u_hub_2.rsp_credit[1]_reg/CLK; 10 of 10192 pins over
+
+The DRC deck passed (3 of 3 items, in 3.5 hours on four cores), the first
+top DRC since R18. The goals check stopped with an error because the bench,
+whose figures it reads, was not part of the run, and levels stayed open
+because no slice sign-off had judged R21's GDS.
+
+The one setup miss is ``fw_in[93]``. Its register stood 219 um from its
+port, where the placer had left 164 of the 272 first-stage registers more
+than 40 um from the west edge, and an HB4xp67 hold cell (64 ps at the fast
+corner) sat on the path while hold had 123.5 ps with it in func and 119.5 ps
+in the test modes. The floorplan now places both register stages of the
+flash bus beside their ports (commit 9d98abf), and the repair on the routed
+layout takes such a hold cell out (R27).
+
+The ten clock pins over 60 ps are nine ``u_hub_1.r_data`` registers
+(60.5 to 82.4 ps) behind clock gates whose leaf nets the tree builder had
+clustered over up to 207 um, and ``u_hub_2.rsp_credit[1]_reg`` (131.2 ps),
+which hung alone behind two wire buffers 260 um from its leaf buffer: the
+long-wire repair had run before the split by place, which then saw a leaf
+of one register. Both are fixed in the tree script (commits 6999897 and
+e6dd3bc, R27).
+
+Flat timing
+-----------
+
+``make -f mk/flat.mk flat-timing`` with R21's slice netlist and sign-off
+parasitics and this top's, nothing untimed in any mode:
+
+======= ====== ================ ================
+mode    corner setup WNS (ps)   hold WNS (ps)
+======= ====== ================ ================
+func    slow   -16.9 (81)       +19.7
+func    fast   +178.6           +4.3
+shift   slow   +1029.3          -24.7 (169)
+shift   fast   +1676.3          -47.2 (262)
+capture slow   +1837.6          -24.7 (169)
+capture fast   +2176.3          -47.2 (262)
+======= ====== ================ ================
+
+The functional setup misses are 80 clock-gate enables inside the slices
+(``r_id_q[2]_reg`` to an entry's gate, -16.9 ps in ``u_slice_7``), which
+R21's own layout carries, and ``fw_in[93]``. The test-mode hold misses are
+all inside the slices, on paths from the core domain into the ring domain
+(``u_ring_target.xing_rdata[1]_reg`` to ``u_ring_node.ring_out_data[1]_reg``):
+in the test modes each slice's ``ring_clk`` pin took the phase 72 to 93 ps
+after its ``clk`` pin, where the slice is timed with one phase at both.
+The ring_clk columns carried 9, 9, 9 and 6 delay buffers after their muxes
+against clk's 7, 7, 4 and 1, since each port's columns are solved against
+that port's own top registers. The tree script now moves ring_clk delay
+buffers ahead of the column mux until the paths below the two muxes match
+(R27).
+
+The functional hold into the slices' pins now meets in flat timing. On the
+16 slice pins under 40 ps, the top's timing on the views was 5.6 to 15.4 ps
+better than flat (worst flat 22.9 ps at ``u_slice_7/ar_credit``, 37.9 ps on
+the views). write_timing_model sets the derates aside while it times the
+block: three fast views written from R21's layout with the constraints'
+derates, with none and with 0.5 and 2.0 were byte-identical. The 5% on the
+slice's clock insertion and input path accounts for 12.7 to 14.1 ps of the
+gap. The abstract session now times each input's checks again with the
+derates and keeps the larger value (commit 14529aa); on R21's views written
+that way, the top's hold at those pins lies 8.0 ps below to 1.9 ps above
+flat.
+
+Timed with the kit's 320 ps transition limit on the whole design, which
+the top's constraints now set (commit dade768), 824 slice input pins are
+over it at the slow corner, up to 770.0 ps at ``u_slice_1/ring_in_data[11]``
+(394 ``r_data`` and 118 ``req_fp`` bits, most behind hold cells). The
+slice's view gives its pins no limit, so neither the top's repair nor its
+sign-off had seen them.

@@ -83,6 +83,13 @@ R24   fpc_slice    bed7077  R22's layout, hold   +15.1     0        +3.2        
                             slew split on the
                             routed extraction,
                             sign-off (extracted)
+R26   fpc_slice    78c3dcc  area trials on R22's n/a       n/a      n/a         n/a        n/a   10,285
+                            stage databases
+R27   fpc_top      9d98abf  R23's layout, hold   +5.3      0        +5.8        none       0     4,342
+                   (ECO)    cell taken off its
+                            own hold path,
+                            sign-off timing
+                            (extracted)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -131,4 +138,8 @@ R23's placement ran on commit 2084feb and its tree to routing on 5c36ed4,
 on four threads; its slacks are the ECO's first extraction of the routed
 top, before any ECO edit. R24 is R22's layout with the ECO's routed_repair
 session and an extraction run on a copy of it with commit bed7077's
-script; its slacks are sign-off's over every mode.
+script; its slacks are sign-off's over every mode. R23 was signed off
+later (its record): setup -14.6 ps on one endpoint, hold met, DRC passed.
+R27 is R23's layout with the routed_repair session of commit 9d98abf run on
+a copy of it; its slacks are sign-off's over every mode, with the
+constraints of commit dade768.
