@@ -193,7 +193,18 @@ top ports          func    test    clock at the boundary
 Inputs are driven by BUFx4_ASAP7_75t_R. Outputs carry 20 fF at the slice
 (100 um of M5 and a flop pin) and 10 fF at the top. The slice's timing model is
 written without the driving cell, because ``write_timing_model`` adds its
-delay to every arc.
+delay to every arc. The writer also sets the derates aside while it times
+the block, and the top's derates reach the model's delay arcs but not its
+checks, so on R23 the top's hold at its worst slice pins read 5.6 to
+15.4 ps better than flat timing. The abstract session times each input's
+setup and hold checks again with the derates, as the model times them, and
+writes the larger value into the view. The typical view keeps the model's
+values.
+
+The slice's view gives its pins no transition limit, and the top drove
+824 of them over the kit's 320 ps in R23 (770 ps at most, behind hold
+cells). The top's constraints set the kit's limit on the whole design, so
+that its repair and sign-off see the slice pins too.
 
 Exceptions
 ~~~~~~~~~~
@@ -517,7 +528,12 @@ The tree builder clusters the spine's sparse flops into leaf nets up to
 270 um wide, and the gated branches arrive about 70 ps after the free ones,
 which put a third of the port registers outside the port skew window. Each
 leaf net whose registers spread wider than 40 um (``CTS_LEAF_SPAN_UM``) is
-split by place, each further group behind a buffer at its centre. Each leaf
+split by place, each further group behind a buffer at its centre. Clock
+gates count among a leaf's sinks, since R23's leaves held gates up to 207 um
+apart. Long clock wires are buffered only after the split: buffered first,
+a register clustered 260 um from its leaf buffer sat alone behind two wire
+buffers, where the split saw a leaf of one register, with 131 ps of slew at
+its clock pin. Each leaf
 net's registers then get a driver of their own and delay buffers ahead of
 it, in two rounds, until their mean arrival reaches the 90th percentile of
 the leaf nets' means (``CTS_BALANCE_QUANTILE``) within 20 ps.
@@ -533,7 +549,10 @@ gets its target moved by that much. The registers behind a clock gate arrive
 late by the gate and its subtree, which delay buffers cannot take back, so a
 gate whose registers all face input ports has its clock pin moved up the
 tree, one buffer at a time, until they are at the new target, and delay
-buffers take up any excess.
+buffers take up any excess. A gate that this puts more than 40 um from its
+new driver gets a driver of its own beside it, which moves up in its
+place; R23's gate of 267 input registers stood 120 um from a trunk buffer
+with 110 ps of slew at its clock pin.
 
 Each column then gets buffers in series at its mux. The slices' insertion
 delay is mostly cells and the top's tree mostly wire, so a chain that meets
@@ -556,6 +575,18 @@ solved, delay buffers after the top's ``clk`` mux therefore bring the top's
 flops later, one at a time, until every column with one delay buffer is
 ahead of them at both corners, and the ring step then matches ``ring_clk``
 to that depth.
+
+Each port's columns are solved against that port's own registers at the
+top, so the ``ring_clk`` columns came out with more delay after their muxes
+than the ``clk`` columns (R23: 9, 9, 9 and 6 buffers against 7, 7, 4 and 1).
+In the test modes one phase reaches both muxes of a column, and the slice is
+timed with it at both clock pins together, but in R23 each slice's
+``ring_clk`` pin took it 72 to 93 ps after its ``clk`` pin, and hold failed
+inside the slices by up to 47.2 ps in flat timing. Delay buffers of each
+``ring_clk`` column therefore move, one at a time while each helps, from
+after the mux to its functional input, which keeps the functional arrival,
+until the paths below the two muxes match. On R23's placement this brought
+every column within 11.6 ps (R27).
 
 Chain order after the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
