@@ -83,6 +83,11 @@ R24   fpc_slice    bed7077  R22's layout, hold   +15.1     0        +3.2        
                             slew split on the
                             routed extraction,
                             sign-off (extracted)
+R25   fpc_slice    a9f3fcc  from synthesis with  met       0        met         none       0     10,285
+                   (ECO     the committed flow,
+                   14529aa) gate trim in the
+                            tree, sign-off
+                            (extracted)
 R26   fpc_slice    78c3dcc  area trials on R22's n/a       n/a      n/a         n/a        n/a   10,285
                             stage databases
 R27   fpc_top      9d98abf  R23's layout, hold   +5.3      0        +5.8        none       0     4,342
@@ -140,6 +145,9 @@ top, before any ECO edit. R24 is R22's layout with the ECO's routed_repair
 session and an extraction run on a copy of it with commit bed7077's
 script; its slacks are sign-off's over every mode. R23 was signed off
 later (its record): setup -14.6 ps on one endpoint, hold met, DRC passed.
+R25 ran from placement to routing on commit a9f3fcc and its ECO and views
+on 14529aa, in a clone, with synthesis, floorplan and grid taken from R22's
+folder under equal input hashes; its slacks are sign-off's over every mode.
 R27 is R23's layout with the routed_repair session of commit 9d98abf run on
 a copy of it; its slacks are sign-off's over every mode, with the
 constraints of commit dade768.

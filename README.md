@@ -15,27 +15,29 @@ a horizontal spine.
 The slice after its ECO and the repair on its routed layout (run R24): way
 SRAMs and register files in blue, flops orange, other cells grey.
 
-**Status: not signed off.** The slice now meets setup and hold at sign-off
-in every mode and corner: R24 is R22's layout (the beat match registered,
-RTL as committed) with the ECO's new repair on the routed layout, which
-moved a hold cell off the one failing setup path and split the slew nets
-(setup +15.1 ps, hold +3.2 ps, slew passes). Its port-register skew
-(63.6 ps against 55.6 ps) and utilization (57.8%, R22) stay open; every
-other check of its sign-off passes, DRC, LVS and IR among them. The slice's Liberty
-views had been written without its wires (fixed in commit 8859fcf), which
-explains the 56 ps flat-timing hold gap of R20 and the top's clock balance
-on a short slice insertion. The top is being built again on R21's layout
-with views that carry the wires (R23), a delay after the top's clock mux,
-one more repair on its routed layout and the column clocks set on the
-final extraction. Its ECO finished: on the flow's last extraction hold is
-+5.7 ps and one endpoint misses setup by 9.7 ps (+4.6 ps before the repair
-on the routed layout), and the columns session put every slice within
-1.8 ps of the top's mean register (R20: up to 30.3 ps late); R23 has no
-sign-off yet. The open items
-are in `signoff/pending` and below. The RTL was frozen at commit f00bf86;
-the changes since, each with its reason, are listed in the specification
-(RTL freeze). Every figure below names its run, and each run record gives
-its commit.
+**Status: not signed off.** The slice is being built again from
+synthesis with the committed flow (R25, from commit 24c22a1 on, the tree's
+trim of early clock gates and the repair on the routed layout included);
+its sign-off was still running at this commit, with every check finished by then passed: slack in all 69 mode and corner items, electrical, LVS, equivalence, rtl, macros, crossings, bench and coverage. Until it ends the slice's best signed-off layout is R24, R22's layout with
+the repair on the routed layout, which meets setup (+15.1 ps) and hold
+(+3.2 ps) at sign-off in every mode and corner and fails only its
+port-register skew (63.6 ps against 55.6 ps), the fault that R25's tree
+fixes. The slice's views now carry its on-chip variation in their setup and
+hold checks, which the Liberty writer had left out (12.7 to 14.1 ps of
+hold at the top's worst slice pins). The top's last layout, R23 on R21's
+slice views, was signed off without the bench: DRC, LVS, IR, port skew and
+every timing check but one setup endpoint pass, ten register clock pins
+are over the 60 ps slew limit, and the repair on the routed layout (R27)
+then met setup and hold in every mode. Flat timing of R23 found the slices'
+ring_clk pins 72 to 93 ps after their clk pins in the test modes, and the
+kit's 320 ps transition limit, now set on the whole top, puts 824 slice
+input pins over it. The tree script, the floorplan (the flash bus's
+registers beside their ports) and the constraints carry the fixes, each
+tried on R23's placement or layout; the top is being built on R25's views.
+The open items are in `signoff/pending` and below. The RTL was frozen at
+commit f00bf86; the changes since, each with its reason, are listed in the
+specification (RTL freeze). Every figure below names its run, and each run
+record gives its commit.
 
 ## Targets and results
 
@@ -48,18 +50,18 @@ its commit.
 | miss-status entries | 12 to 20 | 12 | R01 |
 | slice setup, slow corner, sign-off | 0 | +15.1 ps (R22 before the repair on its routed layout -87.4 ps on 1 endpoint; R17b -20.6 ps on 12) | R24 |
 | slice hold, every mode and corner, sign-off | 0 | +3.2 ps (R22 -3.6 ps on 1, R13 -20.6 ps on 1) | R24 |
-| top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner: setup +17.1 ps, hold +3.2 ps (R11: hold -65.4 ps in the test modes) | R20 |
-| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup -8.2 ps (scan_out[6]); hold at the fast corner -52.8 ps (func) and -46.8 ps (shift, capture) from the top into the slices' port registers, against +3.2 ps on the slice's Liberty views, which had no wires (-39.7 ps on R15a's views written again) | R15a and R20, flat run |
-| detailed-routing violations | 0 | slice 0; top 0 after its ECO (R18 363) | R17b, R20 |
-| DRC, LVS, equivalence | sign-off | slice passes; top LVS, equivalence and rtl pass (DRC not run on R20; R18's passed) | R17b, R20 |
+| top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner after the repair on the routed layout: setup +5.3 ps, hold +5.8 ps (R23 before it: setup -14.6 ps on one endpoint, fw_in[93]) | R27, R23 |
+| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup -16.9 ps on 81 endpoints (80 clock-gate enables inside R21's slices, and fw_in[93]); hold in shift and capture -24.7 ps (slow) and -47.2 ps (fast) inside the slices, from the ring_clk pins' phase 72 to 93 ps after the clk pins; func hold met (+4.3 ps) | R21 and R23, flat run |
+| detailed-routing violations | 0 | slice 0; top 0 after its ECO (R18 363) | R22, R23 |
+| DRC, LVS, equivalence | sign-off | slice passes; top DRC, LVS, equivalence and rtl pass | R22, R23 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R17b |
 | slice macro clocks ahead of the flops | 40 to 50 ps | 45.0, 48.5, 42.6 and 44.3 ps (sign-off's parasitics) after the ECO's leads session on R17b's layout (R17b 59.0, 59.8, 42.6 and 44.3 ps) | R21 |
-| clock-pin slew, typical corner | 60 ps | slice passes; top 48.2 ps (R18 153.2 ps on 6 lockup-latch clock pins) | R17b, R20 |
-| port-register skew | 55.6 ps | slice passes; top 50.6 ps (R18 57.2 ps on 3 of 1,287) | R17b, R20 |
+| clock-pin slew, typical corner | 60 ps | slice passes; top 131.2 ps on 10 register clock pins (R20 48.2 ps) | R22, R23 |
+| port-register skew | 55.6 ps | slice 63.6 ps on 99 of 1,802 (R22's tree); top 45.5 ps | R24, R23 |
 | slices' flops against the top's mean flop, slow corner | within 10 ps | columns 2 and 3 within 2.9 ps; columns 0 and 1 +20.4 to +30.3 ps (R11 up to +49.8 ps) | R20 |
-| data-pin slew | 320 ps | slice passes (R22 353.2 ps on 7 pins); top 424.1 ps, 12 pins (slow) | R24, R20 |
+| data-pin slew | 320 ps | slice passes (R22 353.2 ps on 7 pins); top's own pins pass, and 824 slice input pins are over the limit that the top's constraints now set, up to 770.0 ps | R24, R27 |
 | hold buffers, all modes together | under 8% of cell area | slice 3.57%; top 7.37% (R11 9.64%) | R17b, R20 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.503% (VDD) at a tree buffer (R15a 0.668%, R06 2.37%); top 0.438% (VDD) and 0.588% (VSS) from the bumps, on R15a's slice views (R18 28.9% before the keep-out of four rows) | R17b, R20 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.503% (VDD) at a tree buffer (R15a 0.668%, R06 2.37%); top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views | R17b, R23 |
 | SLVT share | at most 32% of cells | slice 14.7%, top 4.0% (routed) | R17b, R20 |
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.2% routed (R22 57.8%), 1.589 | R17b |
 | top channels | at most 12 um | 4.32 um | R03 |
@@ -118,20 +120,20 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* R22's port-register skew, 63.6 ps against 55.6 ps on 98 of 1,802
-  registers (the request queue's input registers), which R24 keeps; and
-  the slice built again from synthesis with the routed repair in its ECO
-  (commit c13875b), so that one clean build gives R24's result.
-* The slice's utilization after its ECO (R22 57.8%, R17b 57.2%, against
-  54% within 3 points).
-* The top on the final slice's views (R23, on R21's layout, not finished).
-  From R20: 12 data pins at up to 424.1 ps on nets that the final route laid
-  out longer (the routed_repair session cleared them on a copy of R20); the
-  slices of columns 0 and 1 clocked 20.4 to 30.3 ps after the top's mean
-  flop, from coupling on two wire-pair legs (the columns session set every
-  slice of a copy of R20 within 3.0 ps); flat hold at the fast corner,
-  -52.8 ps into the slices' port registers, from views without wires; then
-  the DRC deck and the netlist simulations on the final netlists.
+* R25, the slice from synthesis with the committed flow, to sign-off with
+  `--record` if it passes, and its views promoted to `build/fpc_slice`.
+* The top from synthesis on R25's views, with the fixes that R23 asked for:
+  the flash bus's registers placed beside their ports, hold cells taken off
+  a path that is its own hold path, the kit's transition limit on the slice
+  pins, clock gates in the leaf split and a driver of their own where moved
+  far up, the long-wire repair after the split, and the ring_clk column
+  delay ahead of the column mux. Each was tried on R23's placement or
+  layout (R27), none yet through a whole build. Then its sign-off with the
+  bench, flat timing, the figures, and the netlist simulations.
+* The slice's utilization (R22 57.8% against 57%). Three trials on R22's
+  stage databases did not take back the 159 um2 without losing setup or
+  hold (R26); smaller buffers in the gated subtrees, or no dummy loads
+  alone, are untried.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
