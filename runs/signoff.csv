@@ -1,16 +1,16 @@
 name,figure,value
 fpc_slice,bench_hit_latency_cycles,8
 fpc_slice,bench_hit_rate_pct,100
-fpc_slice,cell_area_um2,5348.89
+fpc_slice,cell_area_um2,5513.06
 fpc_slice,core_area_um2,19991.6
 fpc_slice,die_area_um2,20624.1
 fpc_slice,excepted_endpoints,176
 fpc_slice,exceptions,12
-fpc_slice,hold_slack_ns,0.007668
+fpc_slice,hold_slack_ns,0.006313
 fpc_slice,max_delays_ns,2.111
 fpc_slice,period_ns,1.111
-fpc_slice,power_mw,42.688
-fpc_slice,setup_slack_ns,-0.001168
-fpc_slice,synth_cells,33814
-fpc_slice,timed_endpoints,38044
-fpc_slice,wire_length_um,387853
+fpc_slice,power_mw,42.9154
+fpc_slice,setup_slack_ns,0.020496
+fpc_slice,synth_cells,34282
+fpc_slice,timed_endpoints,38374
+fpc_slice,wire_length_um,408917

@@ -10,19 +10,20 @@ is ASAP7 and the core clock is 900 MHz. The slice (`fpc_slice`) is a hardened
 partition with six SRAM macros; the top (`fpc_top`) places eight of them about
 a horizontal spine.
 
-![slice after its ECO](runs/img/slice_r24_eco.png)
+![slice after its ECO](runs/img/slice_r25_eco.png)
 
-The slice after its ECO and the repair on its routed layout (run R24): way
-SRAMs and register files in blue, flops orange, other cells grey.
+The signed-off slice after its ECO (run R25): way SRAMs and register files
+in blue, flops orange, other cells grey.
 
-**Status: not signed off.** The slice is being built again from
-synthesis with the committed flow (R25, from commit 24c22a1 on, the tree's
-trim of early clock gates and the repair on the routed layout included);
-its sign-off was still running at this commit, with every check finished by then passed: slack in all 69 mode and corner items, electrical, LVS, equivalence, rtl, macros, crossings, bench and coverage. Until it ends the slice's best signed-off layout is R24, R22's layout with
-the repair on the routed layout, which meets setup (+15.1 ps) and hold
-(+3.2 ps) at sign-off in every mode and corner and fails only its
-port-register skew (63.6 ps against 55.6 ps), the fault that R25's tree
-fixes. The slice's views now carry its on-chip variation in their setup and
+**Status: the slice is signed off; the top is not.** R25, the slice built
+from synthesis with the committed flow (the tree's trim of early clock
+gates and the repair on the routed layout included), ends with
+`SIGNOFF PASS fpc_slice` in every mode and corner: setup +20.5 ps, hold
++6.3 ps, port-register skew 42.8 ps, DRC, LVS, IR, bench, coverage,
+mutants and gate-level runs passing, its row recorded in
+`runs/signoff.csv`. Two of the project's own figures stay open on it: the
+utilization (57.8% against 57%) and two way SRAMs clocked 38.7 and 39.0 ps
+ahead of the flops (40 to 50 ps wanted). The slice's views now carry its on-chip variation in their setup and
 hold checks, which the Liberty writer had left out (12.7 to 14.1 ps of
 hold at the top's worst slice pins). The top's last layout, R23 on R21's
 slice views, was signed off without the bench: DRC, LVS, IR, port skew and
@@ -33,7 +34,7 @@ ring_clk pins 72 to 93 ps after their clk pins in the test modes, and the
 kit's 320 ps transition limit, now set on the whole top, puts 824 slice
 input pins over it. The tree script, the floorplan (the flash bus's
 registers beside their ports) and the constraints carry the fixes, each
-tried on R23's placement or layout; the top is being built on R25's views.
+tried on R23's placement or layout; the top is being built on R25's views (build/fpc_top).
 The open items are in `signoff/pending` and below. The RTL was frozen at
 commit f00bf86; the changes since, each with its reason, are listed in the
 specification (RTL freeze). Every figure below names its run, and each run
@@ -45,30 +46,30 @@ record gives its commit.
 |---|---|---|---|
 | lookup-hit rate | 100% of cycles | 100% (`hit_rate_pct`) | bench `+test=workload` |
 | uncontended hit latency | at most 10 cycles | 8 cycles | bench `+test=workload`, `+test=hits` |
-| slice cells (synthesis) | 48,000 bar, 24,000 estimate | 33,814 | R13 |
+| slice cells (synthesis) | 48,000 bar, 24,000 estimate | 34,282 | R25 |
 | top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 27,162 | R07 |
 | miss-status entries | 12 to 20 | 12 | R01 |
-| slice setup, slow corner, sign-off | 0 | +15.1 ps (R22 before the repair on its routed layout -87.4 ps on 1 endpoint; R17b -20.6 ps on 12) | R24 |
-| slice hold, every mode and corner, sign-off | 0 | +3.2 ps (R22 -3.6 ps on 1, R13 -20.6 ps on 1) | R24 |
+| slice setup, slow corner, sign-off | 0 | +20.5 ps (R22 -87.4 ps on 1 endpoint) | R25 |
+| slice hold, every mode and corner, sign-off | 0 | +6.3 ps (R22 -3.6 ps on 1) | R25 |
 | top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner after the repair on the routed layout: setup +5.3 ps, hold +5.8 ps (R23 before it: setup -14.6 ps on one endpoint, fw_in[93]) | R27, R23 |
 | top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup -16.9 ps on 81 endpoints (80 clock-gate enables inside R21's slices, and fw_in[93]); hold in shift and capture -24.7 ps (slow) and -47.2 ps (fast) inside the slices, from the ring_clk pins' phase 72 to 93 ps after the clk pins; func hold met (+4.3 ps) | R21 and R23, flat run |
-| detailed-routing violations | 0 | slice 0; top 0 after its ECO (R18 363) | R22, R23 |
-| DRC, LVS, equivalence | sign-off | slice passes; top DRC, LVS, equivalence and rtl pass | R22, R23 |
-| slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R17b |
-| slice macro clocks ahead of the flops | 40 to 50 ps | 45.0, 48.5, 42.6 and 44.3 ps (sign-off's parasitics) after the ECO's leads session on R17b's layout (R17b 59.0, 59.8, 42.6 and 44.3 ps) | R21 |
-| clock-pin slew, typical corner | 60 ps | slice passes; top 131.2 ps on 10 register clock pins (R20 48.2 ps) | R22, R23 |
-| port-register skew | 55.6 ps | slice 63.6 ps on 99 of 1,802 (R22's tree); top 45.5 ps | R24, R23 |
+| detailed-routing violations | 0 | slice 0; top 0 after its ECO (R18 363) | R25, R23 |
+| DRC, LVS, equivalence | sign-off | slice passes; top DRC, LVS, equivalence and rtl pass | R25, R23 |
+| slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R25 |
+| slice macro clocks ahead of the flops | 40 to 50 ps | 45.8, 40.4, 39.0 and 38.7 ps on sign-off's parasitics (R21 45.0 to 48.5 ps) | R25 |
+| clock-pin slew, typical corner | 60 ps | slice 34.5 ps; top 131.2 ps on 10 register clock pins (R20 48.2 ps) | R25, R23 |
+| port-register skew | 55.6 ps | slice 42.8 ps (R22 63.6 ps on 99 of 1,802); top 45.5 ps | R25, R23 |
 | slices' flops against the top's mean flop, slow corner | within 10 ps | columns 2 and 3 within 2.9 ps; columns 0 and 1 +20.4 to +30.3 ps (R11 up to +49.8 ps) | R20 |
-| data-pin slew | 320 ps | slice passes (R22 353.2 ps on 7 pins); top's own pins pass, and 824 slice input pins are over the limit that the top's constraints now set, up to 770.0 ps | R24, R27 |
-| hold buffers, all modes together | under 8% of cell area | slice 3.57%; top 7.37% (R11 9.64%) | R17b, R20 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.503% (VDD) at a tree buffer (R15a 0.668%, R06 2.37%); top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views | R17b, R23 |
-| SLVT share | at most 32% of cells | slice 14.7%, top 4.0% (routed) | R17b, R20 |
-| slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.2% routed (R22 57.8%), 1.589 | R17b |
+| data-pin slew | 320 ps | slice 315.4 ps; top's own pins pass, and 824 slice input pins are over the limit that the top's constraints now set, up to 770.0 ps | R25, R27 |
+| hold buffers, all modes together | under 8% of cell area | slice 4.42%; top 7.37% (R11 9.64%) | R25, R20 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.488% (VDD) and 0.487% (VSS) at a tree buffer; top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views | R25, R23 |
+| SLVT share | at most 32% of cells | slice 13.1%, top 4.0% (routed) | R25, R20 |
+| slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.8% routed, 1.589 | R25 |
 | top channels | at most 12 um | 4.32 um | R03 |
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
 | scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 4,366 of 4,368 test-path faults detected | R08 |
 | BIST on netlists | passes, and reports a memory fault | passes; reports a stuck cell in a way SRAM, the LRU and the waiting list | R08 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 and 19, slice 29 and 19 (default draws) | bench commit d23102a |
+| mutants caught | 26 of 30, 14 of 20 in control | top 27 and 19 (default draws), slice 29 and 19 | bench commit d23102a, R25 |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 
 ## Layout of the repository
@@ -120,8 +121,8 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* R25, the slice from synthesis with the committed flow, to sign-off with
-  `--record` if it passes, and its views promoted to `build/fpc_slice`.
+* The way SRAM clock leads of R25 (38.7 and 39.0 ps against 40 to 50 ps),
+  which the ECO's leads session cannot reach with its two thresholds.
 * The top from synthesis on R25's views, with the fixes that R23 asked for:
   the flash bus's registers placed beside their ports, hold cells taken off
   a path that is its own hold path, the kit's transition limit on the slice
