@@ -69,8 +69,7 @@ The leads session takes the threshold that brings each way nearest the
 window's middle, 45 ps, and for ways 2 and 3 that left 39.0 and 38.7 ps on
 the flow's extraction, just outside the specification's 40 to 50 ps; the
 kit has no buffer of that footprint between the two thresholds. The
-figures script, which measures the leads on sign-off's parasitics, was not
-run on R25.
+figures script reads the same leads on sign-off's parasitics (below).
 
 Sign-off
 --------
@@ -79,19 +78,24 @@ Sign-off
 signoff/fpc_slice.toml``, with ``build/fpc_slice`` linked to this build's
 folder. A first run stopped its clocks check on the pending row that R22's
 port skew had left, which then had nothing to fail, and was ended and
-started again without the row. At this record's commit the second run had
-passed, among others::
+started again without the row::
 
-   PASS  lvs, coverage, equiv, rtl, macros, crossings, grid, placement, size, structure, design, lock
-   PASS  electrical   19 of 19 items passed
-   PASS  parasitics   3 of 3 items passed
-   PASS  slack        69 of 69 items passed
-   PASS  corners      14 of 14 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  bench        16 of 16 items passed
+   SIGNOFF PASS fpc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.020496 hold_slack_ns=0.006313 ...
 
-and the first had passed every clocks item, port skew among them. The
-figures script on sign-off's slow-corner parasitics (build/figures_r25)::
+========================== ==================== ====================
+item                       R22                  R25
+========================== ==================== ====================
+setup, every mode          -87.4 ps (1)         +20.5 ps
+hold, every mode           -3.6 ps (1)          +6.3 ps
+port-register skew         63.6 ps (99 over)    42.8 ps
+clock-pin slew (typical)   passes               34.5 ps
+data-pin slew              353.2 ps (7 over)    315.4 ps
+IR drop                    passes               0.488% (VDD)
+mutants                    29 and 19            29 of 30, 19 of 20
+========================== ==================== ====================
+
+The run wrote the slice's row of ``runs/signoff.csv``. The figures script on sign-off's slow-corner parasitics (build/figures_r25)::
 
    ok   slvt_share 13.1%, limit 32%
    ok   hold_buffer_share all modes: 2392 buffers, 243.9 um2, 4.42%, limit under 8%

@@ -83,7 +83,7 @@ R24   fpc_slice    bed7077  R22's layout, hold   +15.1     0        +3.2        
                             slew split on the
                             routed extraction,
                             sign-off (extracted)
-R25   fpc_slice    a9f3fcc  from synthesis with  met       0        met         none       0     10,285
+R25   fpc_slice    a9f3fcc  from synthesis with  +20.5     0        +6.3        none       0     10,285
                    (ECO     the committed flow,
                    14529aa) gate trim in the
                             tree, sign-off
