@@ -95,23 +95,23 @@ fault is made, and is fixed there.
 ===== ============================================================ ============================================================ ==========================================
 id    failing case                                                 fix                                                          run that shows it
 ===== ============================================================ ============================================================ ==========================================
-RV-1  The slice's ECO rerouted every net and lost 137 ps of setup  The tree stage takes out the chains and feeds each gate from R15a and R17b: sign-off hold met in every
-      (R06 -37.6 ps, R08 -174.7 ps). It also took out the tree     the tree net that brings its flops to the mean. Shift repair mode; setup R15a -1.2 ps, R17b -20.6 ps
-      builder's delay chains ahead of clock gates and repaired     frees the gates' SE pins. Repair on global routes keeps 45   (RV-12)
-      test-mode hold (-289.1 ps) that the pre-route repair never   ps of setup margin. The ECO repairs on extracted parasitics
+RV-1  The slice's ECO rerouted every net and lost 137 ps of setup  The tree stage takes out the chains and feeds each gate from R25: sign-off setup +20.5 ps and hold
+      (R06 -37.6 ps, R08 -174.7 ps). It also took out the tree     the tree net that brings its flops to the mean. Shift repair +6.3 ps in every mode and corner (R15a
+      builder's delay chains ahead of clock gates and repaired     frees the gates' SE pins. Repair on global routes keeps 45   and R17b: hold met, setup -1.2 and -20.6
+      test-mode hold (-289.1 ps) that the pre-route repair never   ps of setup margin. The ECO repairs on extracted parasitics  ps)
       saw, since a gate whose SE is held at 1 passes no rising     in sessions of its own (extract, repair, route), repairs the
       edge in the timer.                                           touched nets again on their global routes, and routes only
                                                                    the nets it touched.
-RV-2  Clock-pin slew reached 253 ps in the slice and 150.1 ps at   The slice's leaf clusters are at most 20 um across and 16    R13: clock pins pass in the slice; R17a
-      the top against 60 ps. A gate's flops lie scattered, and its sinks. A data net over its slew limit on its global route is and R17b: data pins pass in the slice; R20
-      40 um leaf clusters carried 100 to 166 um of wire. Data pins split before the ECO routes it.                              on R15a's views: top clock pins 48.2 ps,
-      reached 455 ps after the ECO's reroute.                                                                                   12 data pins up to 424.1 ps, open
+RV-2  Clock-pin slew reached 253 ps in the slice and 150.1 ps at   The slice's leaf clusters are at most 20 um across and 16    R25: slice clock pins 34.5 ps, data pins
+      the top against 60 ps. A gate's flops lie scattered, and its sinks. A data net over its slew limit on its global route is 315.4 ps; top R23 131.2 ps on ten
+      40 um leaf clusters carried 100 to 166 um of wire. Data pins split before the ECO routes it.                              register clock pins, open
+      reached 455 ps after the ECO's reroute.
 RV-3  The slice's functional IR drop was 2.37% against 0.6%, all   The macro grid puts M5 straps at 1.08 um over each way SRAM  R17b: 0.441% (VSS) and 0.502% (VDD) before
       at the waiting-list register file, a 6 um wide macro that    and at 0.54 um over each register file, tied to the M6       its ECO
       met one strap of each supply.                                straps. Each macro's clock buffer stands under a pair of M5
                                                                    straps, not at a row's cut end.
-RV-4  The hold-buffer share was judged per mode, where the rule    The specification and the figure count every mode's hold     R15a: slice 2.96%; the top is open
-      counts every mode's buffers together (top 9.65%, slice       buffers together. The slice's chains are stitched again in
+RV-4  The hold-buffer share was judged per mode, where the rule    The specification and the figure count every mode's hold     R25: slice 4.42%; top R20 7.37%, open
+      counts every mode's buffers together (top 9.65%, slice       buffers together. The slice's chains are stitched again in   until the top's final build
       9.01%).                                                      clock order after the tree (4,124 functional buffers in a
                                                                    first tree of this build, 1,018 after).
 RV-5  At the top the test phases reach column 0's clock mux about  The test clock controller is placed by the floorplan, and    open (next top build)
@@ -134,10 +134,10 @@ RV-9  The slice's rtl check failed on the reset synchronizer's     The reset syn
 RV-10 Fifteen slice inputs met logic with no buffer.               Placement buffers every input (485 buffers).                 R13
 RV-11 R08's row named no commit, and R12's script was not in the   Every figure kept comes from a run of a committed tree, and  R13
       repository.                                                  the ECO is ``flow/eco.tcl``.
-RV-12 ``r_id_q[4]`` into the entries' clock-gate enables and the   The flow's three attempts (ECO margins, repair on global     R22: every enable meets; one endpoint
-      P1 tag to P2 address path missed after the ECO.              routes, SLVT gates on failing enables) met the enable path   -87.4 ps through two hold cells; a trial
-                                                                   on global routes and missed it after detailed routing (R15a  of the routed repair on its layout +2.2 ps
-                                                                   -1.2, R17a -14.2, R17b -20.6 ps). The ID decoded ahead of    on the flow's extraction; open
+RV-12 ``r_id_q[4]`` into the entries' clock-gate enables and the   The flow's three attempts (ECO margins, repair on global     R25: sign-off setup +20.5 ps, every
+      P1 tag to P2 address path missed after the ECO.              routes, SLVT gates on failing enables) met the enable path   enable met (R22 -87.4 ps on one endpoint
+                                                                   on global routes and missed it after detailed routing (R15a  through two hold cells)
+                                                                   -1.2, R17a -14.2, R17b -20.6 ps). The ID decoded ahead of
                                                                    the pin register (R19) was reverted. The beat match's result
                                                                    is registered and updates its entry a cycle later (R22), and
                                                                    the ECO moves hold cells off failing setup paths on the
