@@ -102,3 +102,39 @@ The run wrote the slice's row of ``runs/signoff.csv``. The figures script on sig
    FAIL utilization 57.8%, target 54% within 3 points
    FAIL g_way\[2\].u_way_ram.u_macro clocked +39.0 ps ahead of the mean flop, 40 to 50 ps wanted
    FAIL g_way\[3\].u_way_ram.u_macro clocked +38.7 ps ahead of the mean flop, 40 to 50 ps wanted
+
+Netlist runs and IR maps
+------------------------
+
+The slice's own gate-level runs were made on this build's final netlist
+(``build/fpc_slice/eco/final.v`` and its chain file), each into a folder of
+its own under build/netlist_r25::
+
+   make netlist-capture           215 patterns, chains of 736 to 737 flops, 15565 bits compared
+                                  CAPTURE BENCH PASS
+   make netlist-capture-fault     _19063_ (tag bit 37 of way 1) stuck at 0 and at 1: both detected
+   make netlist-capture-coverage  named 2 of 2, test path 400 of 400, memory read data 0 of 18,
+                                  mode select 1 of 2 (a sample of 200 test-path nets)
+   make netlist-bist-fault        no fault: STATUS 15; a stuck cell in way 2, the LRU and the
+                                  waiting list: STATUS 1d; BIST reported every memory fault
+
+The memory read-data faults stay undetected by design of the patterns,
+since both test modes hold every macro disabled and the compare logic
+reads the wrappers' test registers. The BIST and the 72-chain shift run
+through the ring need the top's netlist and wait for its build.
+
+The shift IR map (``make figures-slice`` targets ``ir`` and ``maps`` with
+``FIGURES_OUT=build/figures_r25``, the active group at four times its
+average, macros at a tenth) and the functional map from sign-off's own IR
+run:
+
+============ =============== =============== =====
+load         VDD             VSS             share
+============ =============== =============== =====
+shift        2.18 mV, 0.311% 2.06 mV, 0.294% 0.6%
+functional   3.42 mV, 0.488% 3.41 mV, 0.487% 0.6%
+============ =============== =============== =====
+
+.. image:: img/slice_r25_ir_shift_vdd.png
+
+.. image:: img/slice_r25_ir_func_vdd.png
