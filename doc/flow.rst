@@ -407,8 +407,11 @@ slice's netlist without tap cells, which the top's gate-level runs take as
 the slice's model. A stage is run again when the content of one of its
 inputs or one of its own settings changes, not their dates: each stage
 depends on a hash file that is rewritten only when the hash changes. Each
-tool run uses four threads, but for the top's detailed routing
-(``ROUTE_THREADS``) and the ECOs (``ECO_THREADS``), which use eight.
+tool run uses four threads. Detailed routing (``ROUTE_THREADS``) and the
+ECOs (``ECO_THREADS``) have a count of their own, which a ``THREADS`` given
+to make does not change, since a layout repeats exactly only at the thread
+count it was made with. Both are four, the count at which R25 and the top
+built on it were routed.
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~

@@ -107,12 +107,13 @@ $(OUT)/7_grt.odb: $(OUT)/7_grt.hash
 
 # A level may route on more threads; the count is one of its settings. It is
 # private to the target, since make passes a target's variables on to the
-# stages it depends on, which must run on the same threads however reached.
-$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v: private THREADS = $(or $(ROUTE_THREADS),4)
+# stages it depends on, which must run on the same threads however reached,
+# and an override, since THREADS given to make would otherwise replace it.
+$(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v: private override THREADS = $(or $(ROUTE_THREADS),4)
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v: $(OUT)/8_route.hash
 	$(OPENROAD) flow/route.tcl | tee $(OUT)/8_route.log
 
-$(OUT)/eco/final.odb $(OUT)/eco/final.def $(OUT)/eco/final.v: private THREADS = $(or $(ECO_THREADS),4)
+$(OUT)/eco/final.odb $(OUT)/eco/final.def $(OUT)/eco/final.v: private override THREADS = $(or $(ECO_THREADS),4)
 $(OUT)/eco/final.odb $(OUT)/eco/final.def $(OUT)/eco/final.v: $(OUT)/9_eco.hash
 	mkdir -p $(OUT)/eco
 	rm -f $(OUT)/9_eco.log

@@ -87,7 +87,7 @@ REPAIR_HOLD_BUFFER_PCT = 20
 # routing; at 0.25 the frozen outline left eight gcells beside a way
 # SRAM's pin edge one track over (GRT-0116)
 ROUTE_LAYER_ADJUSTMENT = 0.20
-ROUTE_THREADS = 8
+ROUTE_THREADS = 4
 
 # ECO on the routed layout
 ECO_SCRIPT = flow/eco.tcl
@@ -97,7 +97,7 @@ ECO_FILES = flow/spef_merge.py
 # routed layout's extraction, and the way leads set again on the last one
 ECO_MODES = extract repair hold_shift hold_capture reroute_repair reroute_repair reroute route extract_routed routed_repair \
   extract_routed leads
-ECO_THREADS = 8
+ECO_THREADS = 4
 ECO_FREE_TEST_PORTS = test_mode scan_en
 # every net on a scan-enable pin routed again from the start (DRT-1231)
 ECO_REROUTE_SCAN_ENABLE = 1
