@@ -724,6 +724,18 @@ no wire moves, and the fill is placed again to match its new neighbours. On
 a copy of R17b's layout the two ways went to 45.0 and 48.5 ps from LVT to
 RVT buffers, with setup and hold unchanged.
 
+One threshold step of a way buffer moves its lead by about 13.5 ps, more
+than the window's 10 ps, and on R25 it left ways 2 and 3 at 39.0 and
+38.7 ps with RVT and 52.6 and 52.3 ps with LVT. The way buffer's feed
+drives only the way buffer, and in R25 one buffer above drives only the
+feeds of ways 2 and 3, so each of these cells moves its ways alone. The
+session therefore searches the thresholds of the way buffer and its feed
+together, under each threshold of a buffer above that drives nothing but
+way feeds, and keeps the set nearest 45 ps for each group of ways. On a
+copy of R25's layout this turned the shared buffer from SLVT to LVT and the
+two way buffers from RVT to LVT, which put ways 2 and 3 at 45.3 and 45.0
+ps with setup and hold unchanged in every mode and corner (R29).
+
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -646,6 +646,154 @@ proc way_clock_buffer {way} {
   return [[[[sta::sta_to_db_pin [way_clock_pin $way]] getNet] getFirstOutput] getInst]
 }
 
+# A way's clock buffer and its feed each clock that way alone, and on R25
+# one threshold step of the way buffer moved a lead by 13.5 ps, more than
+# the 10 ps window, so ways 2 and 3 sat 1 ps outside it either way. The
+# feed and a buffer above the feeds of several ways, where it drives
+# nothing else, are searched with it.
+proc threshold_variants {cell} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] {} size
+  set variants {}
+  foreach vt {L R SL} {
+    if {[[ord::get_db] findMaster ${size}_ASAP7_75t_$vt] ne "NULL"} {
+      lappend variants ${size}_ASAP7_75t_$vt
+    }
+  }
+  return $variants
+}
+
+# the buffer that drives a cell's input, or NULL
+proc feed_buffer {cell} {
+  set driver [[[$cell findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc drives_only {cell loads} {
+  set net [[$cell findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $loads [$iterm getInst]] < 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# ways grouped by the buffer above their feeds that drives only those
+# feeds, each way alone where there is none
+proc way_clock_groups {} {
+  set ways [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"]
+  set feeds {}
+  foreach way $ways {
+    if {[way_feed $way] ne "NULL"} {
+      lappend feeds [way_feed $way]
+    }
+  }
+  set uppers {}
+  set groups {}
+  foreach way $ways {
+    set upper NULL
+    if {[way_feed $way] ne "NULL"} {
+      set upper [feed_buffer [way_feed $way]]
+      if {$upper ne "NULL" && ![drives_only $upper $feeds]} {
+        set upper NULL
+      }
+    }
+    set index [expr {$upper eq "NULL" ? -1 : [lsearch -exact $uppers $upper]}]
+    if {$index < 0} {
+      if {$upper ne "NULL"} {
+        lappend uppers $upper
+      }
+      lappend groups [list $upper [list $way]]
+    } else {
+      set position [lsearch -exact -index 0 $groups $upper]
+      lset groups $position 1 [concat [lindex $groups $position 1] [list $way]]
+    }
+  }
+  return [concat {*}$groups]
+}
+
+proc set_master {cell master} {
+  $cell swapMaster [[ord::get_db] findMaster $master]
+}
+
+# a way's feed where it drives the way's buffer alone, or NULL
+proc way_feed {way} {
+  set cell [way_clock_buffer $way]
+  set feed [feed_buffer $cell]
+  if {$feed ne "NULL" && ![drives_only $feed [list $cell]]} {
+    return NULL
+  }
+  return $feed
+}
+
+# the way buffer and its feed over every pair of thresholds, set to the
+# best; a cell left from its start master costs 0.01 ps, so that no change
+# is made for nothing
+proc best_pair {way start} {
+  set cell [way_clock_buffer $way]
+  set feed [way_feed $way]
+  set best {}
+  foreach cell_master [threshold_variants $cell] {
+    set_master $cell $cell_master
+    foreach feed_master [expr {$feed eq "NULL" ? [list {}] : [threshold_variants $feed]}] {
+      set changes [expr {$cell_master ne [dict get $start [$cell getName]]}]
+      if {$feed ne "NULL"} {
+        set_master $feed $feed_master
+        incr changes [expr {$feed_master ne [dict get $start [$feed getName]]}]
+      }
+      set score [expr {[lead_error [way_lead $way]] + 0.01 * $changes}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $cell_master $feed_master]
+      }
+    }
+  }
+  set_master $cell [lindex $best 1]
+  if {$feed ne "NULL"} {
+    set_master $feed [lindex $best 2]
+  }
+  return [lindex $best 0]
+}
+
+# every threshold of the shared buffer, under each way's best pair
+proc set_group_thresholds {upper ways} {
+  set cells [expr {$upper eq "NULL" ? {} : [list $upper]}]
+  foreach way $ways {
+    lappend cells [way_clock_buffer $way]
+    if {[way_feed $way] ne "NULL"} {
+      lappend cells [way_feed $way]
+    }
+  }
+  set start [dict create]
+  foreach cell $cells {
+    dict set start [$cell getName] [[$cell getMaster] getName]
+  }
+  set best {}
+  foreach upper_master [expr {$upper eq "NULL" ? [list {}] : [threshold_variants $upper]}] {
+    set total 0.0
+    if {$upper ne "NULL"} {
+      set_master $upper $upper_master
+      set total [expr {0.01 * ($upper_master ne [dict get $start [$upper getName]])}]
+    }
+    foreach way $ways {
+      set total [expr {$total + [best_pair $way $start]}]
+    }
+    if {$best eq "" || $total < [lindex $best 0]} {
+      set best [list $total [lmap cell $cells {[$cell getMaster] getName}]]
+    }
+  }
+  set swapped 0
+  foreach cell $cells master [lindex $best 1] {
+    set_master $cell $master
+    if {$master ne [dict get $start [$cell getName]]} {
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
 proc report_way_leads {} {
   if {[info exists ::env(ECO_LEAD_MACRO)]} {
     foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
@@ -1144,31 +1292,25 @@ if {$::env(ECO_MODE) eq "extract"} {
   # The way leads are set on the touched clock nets' global routes, and
   # detailed routing moved two ways 13 to 14 ps outside their window (R17b:
   # a clock net estimated at 17.7 fF was extracted at 10.9 fF). On the
-  # routed layout each way's clock buffer takes the threshold voltage of its
-  # size that brings the lead nearest the window's middle. The kit's
-  # threshold variants share their geometry, so no wire moves, and only the
-  # fill is placed again, since it follows its neighbours' implant.
+  # routed layout the buffers that clock a way and nothing else take the
+  # threshold voltages of their sizes that bring the leads nearest the
+  # window's middle. The kit's threshold variants share their geometry, so
+  # no wire moves, and only the fill is placed again, since it follows its
+  # neighbours' implant.
   read_routed_layout
-  set swapped 0
+  set before [dict create]
   foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
-    set cell [way_clock_buffer $way]
-    set master [[$cell getMaster] getName]
-    set before [way_lead $way]
-    regsub {_ASAP7_75t_[A-Z]+$} $master {} size
-    set variants {}
-    foreach vt {L R SL} {
-      if {[[ord::get_db] findMaster ${size}_ASAP7_75t_$vt] ne "NULL"} {
-        lappend variants ${size}_ASAP7_75t_$vt
-      }
-    }
-    unset_dont_use $variants
-    try_masters $way $cell $variants
-    set_dont_use $variants
-    if {[[$cell getMaster] getName] ne $master} {
-      incr swapped
-    }
-    step [format "%s %.1f ps ahead of the mean flop with %s, %.1f ps with %s" [get_full_name $way] $before $master \
-      [way_lead $way] [[$cell getMaster] getName]]
+    dict set before [get_full_name $way] [way_lead $way]
+  }
+  set swapped 0
+  foreach {upper ways} [way_clock_groups] {
+    incr swapped [set_group_thresholds $upper $ways]
+  }
+  foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
+    set feed [way_feed $way]
+    step [format "%s %.1f ps ahead of the mean flop, %.1f ps with %s over %s" [get_full_name $way] \
+      [dict get $before [get_full_name $way]] [way_lead $way] [[[way_clock_buffer $way] getMaster] getName] \
+      [expr {$feed eq "NULL" ? "a shared feed" : [[$feed getMaster] getName]}]]
   }
   report_slacks "way clock buffers' thresholds set: $swapped"
   remove_fillers

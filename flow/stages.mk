@@ -14,10 +14,12 @@ export LEVEL OUT PLATFORM_DIR
 # A stage depends on a hash of its inputs and settings, which is rewritten
 # only when the hash changes, so a touched or rebuilt file with the same
 # content does not redo the stages behind it. Settings are hashed in sorted
-# order, because make lists its variables in no fixed order.
+# order, because make lists its variables in no fixed order. The level's
+# own files are named without their folder, so that a build made in one
+# folder and linked as build/LEVEL later is still up to date.
 define inputs_hash
 $(OUT)/$(1).hash: $(2) FORCE | $(OUT)
-	@{ sha256sum $(2); $(foreach v,$(sort $(filter $(3),$(.VARIABLES))),echo '$(v)=$($(v))';) } > $$@.new
+	@{ sha256sum $(2) | sed 's|  $(OUT)/|  OUT/|'; $(foreach v,$(sort $(filter $(3),$(.VARIABLES))),echo '$(v)=$($(v))';) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
