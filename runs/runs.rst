@@ -95,6 +95,10 @@ R27   fpc_top      9d98abf  R23's layout, hold   +5.3      0        +5.8        
                             own hold path,
                             sign-off timing
                             (extracted)
+R30   fpc_slice    23ca588  area trials on R25's +45.3     0        +10.1       none       n/a   10,285
+                            placement to global
+                            routes (global
+                            routes, T1)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -151,3 +155,6 @@ folder under equal input hashes; its slacks are sign-off's over every mode.
 R27 is R23's layout with the routed_repair session of commit 9d98abf run on
 a copy of it; its slacks are sign-off's over every mode, with the
 constraints of commit dade768.
+R30's are the repair's own on global routes for its first trial (smaller
+buffers in the gated subtrees), the trials' flow being commit 23ca588's
+with a patch of the tree script kept in its build folder.
