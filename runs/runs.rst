@@ -95,6 +95,10 @@ R27   fpc_top      9d98abf  R23's layout, hold   +5.3      0        +5.8        
                             own hold path,
                             sign-off timing
                             (extracted)
+R29   fpc_slice    7aac493  R25's routing, ECO    +20.5     0        +6.3        none       0     10,285
+                            with the wider leads
+                            search, sign-off
+                            (extracted)
 R30   fpc_slice    23ca588  area trials on R25's +45.3     0        +10.1       none       n/a   10,285
                             placement to global
                             routes (global
@@ -158,3 +162,6 @@ constraints of commit dade768.
 R30's are the repair's own on global routes for its first trial (smaller
 buffers in the gated subtrees), the trials' flow being commit 23ca588's
 with a patch of the tree script kept in its build folder.
+R29 is R25's folder with its ECO and views made again on commit 7aac493's
+flow, synthesis to routing kept under equal input hashes; its slacks are
+sign-off's over every mode.

@@ -9,7 +9,7 @@ fpc_slice,exceptions,12
 fpc_slice,hold_slack_ns,0.006313
 fpc_slice,max_delays_ns,2.111
 fpc_slice,period_ns,1.111
-fpc_slice,power_mw,42.9154
+fpc_slice,power_mw,42.9121
 fpc_slice,setup_slack_ns,0.020496
 fpc_slice,synth_cells,34282
 fpc_slice,timed_endpoints,38374

@@ -12,29 +12,28 @@ a horizontal spine.
 
 ![slice after its ECO](runs/img/slice_r25_eco.png)
 
-The signed-off slice after its ECO (run R25): way SRAMs and register files
-in blue, flops orange, other cells grey.
+The slice after its ECO (run R25, which R29 differs from in three cells'
+thresholds): way SRAMs and register files in blue, flops orange, other
+cells grey.
 
-**Status: the slice is signed off; the top is not.** R25, the slice built
-from synthesis with the committed flow (the tree's trim of early clock
-gates and the repair on the routed layout included), ends with
-`SIGNOFF PASS fpc_slice` in every mode and corner: setup +20.5 ps, hold
-+6.3 ps, port-register skew 42.8 ps, DRC, LVS, IR, bench, coverage,
-mutants and gate-level runs passing, its row recorded in
-`runs/signoff.csv`. Two of the project's own figures stay open on it: the
-utilization (57.8% against 57%) and two way SRAMs clocked 38.7 and 39.0 ps
-ahead of the flops (40 to 50 ps wanted). The slice's views now carry its on-chip variation in their setup and
-hold checks, which the Liberty writer had left out (12.7 to 14.1 ps of
-hold at the top's worst slice pins). The top's last layout, R23 on R21's
-slice views, was signed off without the bench: DRC, LVS, IR, port skew and
-every timing check but one setup endpoint pass, ten register clock pins
-are over the 60 ps slew limit, and the repair on the routed layout (R27)
-then met setup and hold in every mode. Flat timing of R23 found the slices'
-ring_clk pins 72 to 93 ps after their clk pins in the test modes, and the
-kit's 320 ps transition limit, now set on the whole top, puts 824 slice
-input pins over it. The tree script, the floorplan (the flash bus's
-registers beside their ports) and the constraints carry the fixes, each
-tried on R23's placement or layout; the top is being built on R25's views (build/fpc_top).
+**Status: the slice is signed off; the top is not.** R29, the slice of
+record, is R25 (built from synthesis with the committed flow) with its ECO
+made again by the leads session's wider search, which turned three clock
+buffers' thresholds and put every way SRAM 40.4 to 45.8 ps ahead of the
+flops. It ends with `SIGNOFF PASS fpc_slice` in every mode and corner:
+setup +20.5 ps, hold +6.3 ps, port-register skew 42.9 ps, DRC, LVS, IR,
+bench, coverage, mutants and gate-level runs passing, its row recorded in
+`runs/signoff.csv`. One of the project's own figures stays open on it: the
+utilization, 57.8% against 57%, after six trials (R26, R30). The top's
+last signed-off layout, R23 on R21's slice views, passed DRC, LVS, IR,
+port skew and every timing check but one setup endpoint, with ten register
+clock pins over the 60 ps slew limit. R28, the top built from synthesis on
+R25's views with every fix that R23 asked for (the flash bus's registers
+beside their ports, the tree's clock-gate split, gate drivers and ring_clk
+column move, the kit's transition limit on the slice pins), was routed
+with no violation and is in its ECO at this landing (build/fpc_top). The
+top is being built again on R29's views (build/t12_top), since they differ
+from R25's by a few hundredths of a picosecond.
 The open items are in `signoff/pending` and below. The RTL was frozen at
 commit f00bf86; the changes since, each with its reason, are listed in the
 specification (RTL freeze). Every figure below names its run, and each run
@@ -49,22 +48,22 @@ record gives its commit.
 | slice cells (synthesis) | 48,000 bar, 24,000 estimate | 34,282 | R25 |
 | top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 27,162 | R07 |
 | miss-status entries | 12 to 20 | 12 | R01 |
-| slice setup, slow corner, sign-off | 0 | +20.5 ps (R22 -87.4 ps on 1 endpoint) | R25 |
-| slice hold, every mode and corner, sign-off | 0 | +6.3 ps (R22 -3.6 ps on 1) | R25 |
+| slice setup, slow corner, sign-off | 0 | +20.5 ps (R22 -87.4 ps on 1 endpoint) | R29, R25 |
+| slice hold, every mode and corner, sign-off | 0 | +6.3 ps (R22 -3.6 ps on 1) | R29, R25 |
 | top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner after the repair on the routed layout: setup +5.3 ps, hold +5.8 ps (R23 before it: setup -14.6 ps on one endpoint, fw_in[93]) | R27, R23 |
 | top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup -16.9 ps on 81 endpoints (80 clock-gate enables inside R21's slices, and fw_in[93]); hold in shift and capture -24.7 ps (slow) and -47.2 ps (fast) inside the slices, from the ring_clk pins' phase 72 to 93 ps after the clk pins; func hold met (+4.3 ps) | R21 and R23, flat run |
 | detailed-routing violations | 0 | slice 0; top 0 after its ECO (R18 363) | R25, R23 |
 | DRC, LVS, equivalence | sign-off | slice passes; top DRC, LVS, equivalence and rtl pass | R25, R23 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R25 |
-| slice macro clocks ahead of the flops | 40 to 50 ps | 45.8, 40.4, 39.0 and 38.7 ps on sign-off's parasitics (R21 45.0 to 48.5 ps) | R25 |
+| slice macro clocks ahead of the flops | 40 to 50 ps | 45.8, 40.4, 45.3 and 45.0 ps on sign-off's parasitics (R25 ways 2 and 3 at 39.0 and 38.7 ps) | R29 |
 | clock-pin slew, typical corner | 60 ps | slice 34.5 ps; top 131.2 ps on 10 register clock pins (R20 48.2 ps) | R25, R23 |
-| port-register skew | 55.6 ps | slice 42.8 ps (R22 63.6 ps on 99 of 1,802); top 45.5 ps | R25, R23 |
+| port-register skew | 55.6 ps | slice 42.9 ps (R22 63.6 ps on 99 of 1,802); top 45.5 ps | R29, R23 |
 | slices' flops against the top's mean flop, slow corner | within 10 ps | columns 2 and 3 within 2.9 ps; columns 0 and 1 +20.4 to +30.3 ps (R11 up to +49.8 ps) | R20 |
 | data-pin slew | 320 ps | slice 315.4 ps; top's own pins pass, and 824 slice input pins are over the limit that the top's constraints now set, up to 770.0 ps | R25, R27 |
 | hold buffers, all modes together | under 8% of cell area | slice 4.42%; top 7.37% (R11 9.64%) | R25, R20 |
 | static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.488% (VDD) and 0.487% (VSS) at a tree buffer, 0.311% and 0.294% in shift; top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views | R25, R23 |
 | SLVT share | at most 32% of cells | slice 13.1%, top 4.0% (routed) | R25, R20 |
-| slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.8% routed, 1.589 | R25 |
+| slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.8% routed, 1.589 | R29, R25 |
 | top channels | at most 12 um | 4.32 um | R03 |
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
 | scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 400 of 400 sampled test-path faults detected (R08: 4,366 of 4,368 in full) | R25, R08 |
@@ -121,20 +120,13 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* The way SRAM clock leads of R25 (38.7 and 39.0 ps against 40 to 50 ps),
-  which the ECO's leads session cannot reach with its two thresholds.
-* The top from synthesis on R25's views, with the fixes that R23 asked for:
-  the flash bus's registers placed beside their ports, hold cells taken off
-  a path that is its own hold path, the kit's transition limit on the slice
-  pins, clock gates in the leaf split and a driver of their own where moved
-  far up, the long-wire repair after the split, and the ring_clk column
-  delay ahead of the column mux. Each was tried on R23's placement or
-  layout (R27), none yet through a whole build. Then its sign-off with the
-  bench, flat timing, the figures, and the netlist simulations.
-* The slice's utilization (R22 57.8% against 57%). Three trials on R22's
-  stage databases did not take back the 159 um2 without losing setup or
-  hold (R26); smaller buffers in the gated subtrees, or no dummy loads
-  alone, are untried.
+* The top on R29's views (build/t12_top), from placement: its ECO,
+  sign-off with the bench and `--record`, flat timing, the figures and the
+  netlist simulations. R28, the same flow on R25's views, shows what it
+  meets before then.
+* The slice's utilization (57.8% against 57%). Six trials did not take
+  back the 159 um2 without losing setup or hold (R26, R30); the best, BUFx8
+  and BUFx4 in the gated subtrees, would take back about 89 um2.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
