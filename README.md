@@ -61,13 +61,13 @@ record gives its commit.
 | slices' flops against the top's mean flop, slow corner | within 10 ps | columns 2 and 3 within 2.9 ps; columns 0 and 1 +20.4 to +30.3 ps (R11 up to +49.8 ps) | R20 |
 | data-pin slew | 320 ps | slice 315.4 ps; top's own pins pass, and 824 slice input pins are over the limit that the top's constraints now set, up to 770.0 ps | R25, R27 |
 | hold buffers, all modes together | under 8% of cell area | slice 4.42%; top 7.37% (R11 9.64%) | R25, R20 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.488% (VDD) and 0.487% (VSS) at a tree buffer, 0.311% and 0.294% in shift; top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views | R25, R23 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.487% at a tree buffer, 0.311% (VDD) and 0.294% (VSS) in shift; top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views | R29, R23 |
 | SLVT share | at most 32% of cells | slice 13.1%, top 4.0% (routed) | R25, R20 |
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.8% routed, 1.589 | R29, R25 |
 | top channels | at most 12 um | 4.32 um | R03 |
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
-| scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 400 of 400 sampled test-path faults detected (R08: 4,366 of 4,368 in full) | R25, R08 |
-| BIST on netlists | passes, and reports a memory fault | the slice's BIST reports a stuck cell in a way SRAM, the LRU and the waiting list, and passes without one (R25); through the ring on the top's netlist it passed on R08 | R25, R08 |
+| scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 400 of 400 sampled test-path faults detected (R08: 4,366 of 4,368 in full) | R29, R25, R08 |
+| BIST on netlists | passes, and reports a memory fault | the slice's BIST reports a stuck cell in a way SRAM, the LRU and the waiting list, and passes without one (R29, R25); through the ring on the top's netlist it passed on R08 | R29, R08 |
 | mutants caught | 26 of 30, 14 of 20 in control | top 27 and 19 (default draws), slice 29 and 19 | bench commit d23102a, R25 |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 
