@@ -31,9 +31,9 @@ figures-top:
 	$(FIGURES) LEVEL=fpc_top FIGURES_DB=$(FIGURES_TOP_DB) FIGURES_SPEF=$(FIGURES_TOP_SPEF) figures
 
 # the top's IR sources in its sign-off configuration, rewritten from the bump
-# plan in scripts/bumps.py and the layout that the configuration names
+# plan in scripts/bumps.py and the top's layout
 bump-sources:
-	openroad -no_init -no_splash -threads 1 -exit -python scripts/bumps.py signoff/fpc_top.toml
+	openroad -no_init -no_splash -threads 1 -exit -python scripts/bumps.py signoff/fpc_top.toml --database $(FIGURES_TOP_DB)
 
 .PHONY: figures-slice figures-top bump-sources
 
