@@ -95,6 +95,10 @@ R27   fpc_top      9d98abf  R23's layout, hold   +5.3      0        +5.8        
                             own hold path,
                             sign-off timing
                             (extracted)
+R28   fpc_top      5c2f66a  from synthesis on     +7.3      0        +7.4        none       113   4,342
+                   (ECO     R25's views, ECO,
+                   7aac493) sign-off without DRC
+                            (extracted)
 R29   fpc_slice    7aac493  R25's routing, ECO    +20.5     0        +6.3        none       0     10,285
                             with the wider leads
                             search, sign-off
@@ -165,3 +169,7 @@ with a patch of the tree script kept in its build folder.
 R29 is R25's folder with its ECO and views made again on commit 7aac493's
 flow, synthesis to routing kept under equal input hashes; its slacks are
 sign-off's over every mode.
+R28 ran from synthesis to routing on commit 5c2f66a and its ECO on
+7aac493's scripts, in a clone on four threads; its slacks are sign-off's
+over every mode, from a run without DRC, LVS, IR and the bench, and its
+DRC column counts the violations that the ECO's last detailed routing left.
