@@ -695,7 +695,12 @@ scan-enable pins are routed again from the start
 such pins of nets that kept their wires (DRT-1231), and a pin that still
 has none puts its net back in the queue. In the top's full spine those 517
 nets carried 325 of R18's 363 routing violations; with their wires kept,
-the same routing stopped at 2,083, so both levels route them again.
+the same routing stopped at 2,083, so both levels route them again. A
+routing that ends with violations clears the wires of every signal and
+clock net named in them and routes once more, at most twice. In R28 the
+repair on the routed layout left 113 violations on scan-enable nets
+against supply straps and clock wires, which 60 iterations did not move;
+with the 44 nets in them cleared, a copy routed again ended with none.
 
 The ninth and tenth extract the routed layout and repair it once more
 (``routed_repair``). A hold cell that lies on a path failing setup,

@@ -1014,16 +1014,53 @@ proc record_routed_terms {names} {
   }
 }
 
+# Routed around standing wires, the scan-enable nets of R28's repair on the
+# routed layout ended with 113 violations against supply straps and clock
+# wires, which 60 iterations did not move. With the wires of the 44 signal
+# and clock nets named in them cleared, a second routing ended with none,
+# so a route that ends with violations is run again that way.
+proc clear_violating_nets {} {
+  set block [ord::get_db_block]
+  set report [open $::eco/route_drc.rpt]
+  set text [read $report]
+  close $report
+  set cleared 0
+  foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+    }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 # a pin that still has no access point puts its net back in the queue
 proc detailed_route_retrying {} {
   set block [ord::get_db_block]
   set arguments [list -output_drc $::eco/route_drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -or_seed 1 -verbose 1]
+  set mended 0
   for {set attempt 1} {$attempt <= 8} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$arguments} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      return
+      if {$mended == 2} {
+        return
+      }
+      set again [clear_violating_nets]
+      if {$again == 0} {
+        return
+      }
+      incr mended
+      step "detailed_route left violations (attempt $attempt), $again nets in them routed again"
+      continue
     }
     set again 0
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
