@@ -772,7 +772,7 @@ session. On a copy of R20 it touched 23 nets, routed with no violation in
 61 minutes on four threads, and left no slew or load violation, with setup
 and hold unchanged.
 
-The top's last two sessions extract the routed layout again and set the
+The top's last three sessions extract the routed layout again and set the
 column clocks once more. The wire pairs run in the spine beside its signal wires,
 and in R20 two of them took 21 to 25 fF of coupling and one lay on M4, so
 that the slices of columns 0 and 1 arrived 20 to 30 ps after the top's
@@ -785,6 +785,22 @@ corner as the figures measure it (``ECO_COLUMN_TOLERANCE_PS``). The mux is
 included, because an RVT AO22x2 gives about 20 ps more than its SLVT
 variant at the slow corner. No wire moves. Only ``clk`` is set
 (``ECO_COLUMN_PORTS``).
+
+In the test modes each slice's ``clk`` and ``ring_clk`` pins take one
+phase through two column muxes, and the slice is signed off with both
+arriving together. The clk trim moves one of them only, and on R28 it left
+column 0's ``ring_clk`` pins 49 ps ahead of their ``clk`` pins at the fast
+corner, where flat timing missed hold by 12 ps from the ring node's request
+into the core's synchronizer. The last session therefore times the shift
+mode and trims each ``ring_clk`` column in the same way until its pins lie
+within 3 ps of 5 ps after the same slices' ``clk`` pins
+(``ECO_PIN_COLUMN_PORTS``, ``ECO_PIN_COLUMN_LAG_PS``). With no lag, on a
+copy of R28, it moved columns 0, 1 and 3 from -23.4, +6.3 and +15.9 ps to
+within 2.3 ps with four swaps, and flat hold went from -12.0 to -4.1 ps;
+the derate on the two columns' own 200 ps of clock path, which the slice's
+sign-off with ideal pins does not see, takes the rest, and the ring node's
+requests into the core are the short direction, hence the lag (-2.5 ps on
+the same copy).
 
 Checks
 ------

@@ -877,10 +877,6 @@ proc column_offsets {column port insertion} {
   }]
 }
 
-proc column_miss {column port insertion} {
-  return [tcl::mathfunc::max {*}[lmap offset [column_offsets $column $port $insertion] {expr {abs($offset)}}]]
-}
-
 # the cells from the column's mux to its slices' clock pins, the mux included
 proc column_cells {column port} {
   set mux [string map [list %c $column %p $port] $::env(ECO_COLUMN_MUX)]
@@ -903,13 +899,16 @@ proc column_cells {column port} {
 
 # Each cell of a column may take another threshold voltage of its size,
 # the swap that helps the worse slice most in each pass, until both
-# slices are within the tolerance.
-proc trim_column {column port insertion} {
-  set before [column_offsets $column $port $insertion]
+# slices are within the tolerance. The offsets are a command prefix that
+# gives one offset a slice.
+proc trim_cells {cells offsets} {
+  set miss [list apply {{offsets} {
+    tcl::mathfunc::max {*}[lmap offset [{*}$offsets] {expr {abs($offset)}}]
+  }} $offsets]
   set swaps 0
-  for {set pass 0} {$pass < 12 && [column_miss $column $port $insertion] > $::env(ECO_COLUMN_TOLERANCE_PS)} {incr pass} {
-    set best [list [column_miss $column $port $insertion] NULL ""]
-    foreach cell [column_cells $column $port] {
+  for {set pass 0} {$pass < 12 && [{*}$miss] > $::env(ECO_COLUMN_TOLERANCE_PS)} {incr pass} {
+    set best [list [{*}$miss] NULL ""]
+    foreach cell $cells {
       set master [[$cell getMaster] getName]
       regsub {_ASAP7_75t_[A-Z]+$} $master {} size
       foreach vt {L R SL} {
@@ -918,9 +917,9 @@ proc trim_column {column port insertion} {
           continue
         }
         $cell swapMaster [[ord::get_db] findMaster $variant]
-        set miss [column_miss $column $port $insertion]
-        if {$miss < [lindex $best 0] - 0.2} {
-          set best [list $miss $cell $variant]
+        set now [{*}$miss]
+        if {$now < [lindex $best 0] - 0.2} {
+          set best [list $now $cell $variant]
         }
         $cell swapMaster [[ord::get_db] findMaster $master]
       }
@@ -932,9 +931,27 @@ proc trim_column {column port insertion} {
     step "  [[lindex $best 1] getName] takes [lindex $best 2]"
     incr swaps
   }
-  step [format "%s column %d: slices %+.1f and %+.1f ps from the mean register, %+.1f and %+.1f ps after %d swaps" \
-    $port $column {*}$before {*}[column_offsets $column $port $insertion] $swaps]
   return $swaps
+}
+
+proc trim_column {column port insertion} {
+  set offsets [list column_offsets $column $port $insertion]
+  set before [{*}$offsets]
+  set swaps [trim_cells [column_cells $column $port] $offsets]
+  step [format "%s column %d: slices %+.1f and %+.1f ps from the mean register, %+.1f and %+.1f ps after %d swaps" \
+    $port $column {*}$before {*}[{*}$offsets] $swaps]
+  return $swaps
+}
+
+# In the test modes a slice's two clock pins take one phase through two
+# column muxes, and the slice is signed off with them arriving together.
+# The offset is counted from a lag of the trimmed pin behind the other.
+proc pin_offsets {column port reference lag} {
+  return [lmap slice [list $column [expr {$column + 4}]] {
+    set pin [get_property [get_pins $::env(ECO_COLUMN_SLICE)$slice/$port] arrival_max_rise]
+    set other [get_property [get_pins $::env(ECO_COLUMN_SLICE)$slice/$reference] arrival_max_rise]
+    expr {$pin - $other - $lag}
+  }]
 }
 
 # The touched nets lose their wires and get global routes of their own.
@@ -1080,13 +1097,13 @@ proc detailed_route_retrying {} {
 
 # the routed layout after the ECO on its own extraction; estimates stand
 # under the SPEF for any net that a session adds
-proc read_routed_layout {} {
+proc read_routed_layout {{mode func}} {
   read_layout $::eco/final.odb
   estimate_parasitics -placement
   foreach corner $::loaded_corners {
     read_spef -corner $corner $::eco/routed.spef
   }
-  read_constraints constraints/$::env(LEVEL).func.sdc
+  read_constraints constraints/$::env(LEVEL).$mode.sdc
   report_slacks "routed layout after the ECO, extracted parasitics"
 }
 
@@ -1352,6 +1369,29 @@ if {$::env(ECO_MODE) eq "extract"} {
   report_slacks "way clock buffers' thresholds set: $swapped"
   remove_fillers
   write_routed
+} elseif {$::env(ECO_MODE) eq "ring_columns"} {
+  # The columns session moves the clk columns alone, and on R28 it left
+  # column 0's ring_clk pins 49 ps ahead of their clk pins at the fast
+  # corner in shift, where flat timing then missed hold by 12 ps from the
+  # ring node's request into the core's synchronizer. Each ring_clk column
+  # is brought to its slices' clk pins in the shift mode, on the same
+  # extraction, again by threshold voltages alone. With the pins together
+  # that path still missed by 4.1 ps, from the derates on the two columns'
+  # own 200 ps, so the ring_clk pins are set a little after the clk pins.
+  read_routed_layout shift
+  lassign $::env(ECO_PIN_COLUMN_PORTS) port reference
+  set swapped 0
+  for {set column 0} {$column < $::env(ECO_COLUMNS)} {incr column} {
+    set offsets [list pin_offsets $column $port $reference $::env(ECO_PIN_COLUMN_LAG_PS)]
+    set before [{*}$offsets]
+    set swaps [trim_cells [column_cells $column $port] $offsets]
+    step [format "%s column %d: slices %+.1f and %+.1f ps from %.0f ps after their %s pins in shift, %+.1f and %+.1f ps after %d swaps" \
+      $port $column {*}$before $::env(ECO_PIN_COLUMN_LAG_PS) $reference {*}[{*}$offsets] $swaps]
+    incr swapped $swaps
+  }
+  report_slacks "ring_clk column cells' thresholds set: $swapped"
+  remove_fillers
+  write_routed
 } elseif {$::env(ECO_MODE) eq "columns"} {
   # The wire pairs of the column clocks run beside the spine's signal
   # wires, and on the routed layout their coupling made the western slices
@@ -1371,5 +1411,5 @@ if {$::env(ECO_MODE) eq "extract"} {
   remove_fillers
   write_routed
 } else {
-  error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute, route, extract_routed, routed_repair, leads or columns, not $::env(ECO_MODE)"
+  error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute, route, extract_routed, routed_repair, leads, columns or ring_columns, not $::env(ECO_MODE)"
 }

@@ -103,3 +103,59 @@ top's DRC alone takes 3.5 hours, and the top is being built again on
 R29's views. The 113 violations that the ECO's last routing left are
 therefore unjudged by the kit's deck; sign-off's routing check, which
 looks for opens and shorts in the database, passed.
+
+Figures and flat timing
+-----------------------
+
+The figures script (``make figures-top``, build/figures_r28) on R28 with
+R25's slice, on the two sign-off runs' slow-corner parasitics::
+
+   ok   slvt_share 4.1%, limit 32%
+   ok   hold_buffer_share all modes: 4640 buffers, 473.5 um2, 6.87%, limit under 8%
+   ok   u_slice_0 flops +0.3 ps from the top's mean flop, at most 10 ps
+        (u_slice_1 to u_slice_7: +0.2, +1.8, +1.3, -0.4, -1.3, +2.6 and +1.6 ps)
+   ok   VDD drop 3.80 mV, 0.543%, limit 1.8%
+   ok   VDD top and slice 0.543% + 0.311% at 1.25 times the load 1.068%, limit 3.0%
+   ok   VSS drop 3.85 mV, 0.550%, limit 1.8%
+   ok   VSS top and slice 0.550% + 0.294% at 1.25 times the load 1.055%, limit 3.0%
+
+The functional IR maps were not drawn, since this sign-off run left out
+IR. ``make flat-timing`` (build/flat_r28) found nothing untimed, met setup
+and hold in the functional mode (+7.3 and +6.6 ps) and missed hold in shift
+and capture at the fast corner on two endpoints::
+
+   shift    fast     (1754.6)        (0.0)      -12.0        -22.3        0  FAIL
+   capture  fast     (2177.8)        (0.0)      -12.0        -22.3        0  FAIL
+   u_slice_0/u_ring_target.u_req_sync.stage1_n_reg/D  -12.0 (VIOLATED)
+   u_slice_4/u_ring_target.u_req_sync.stage1_n_reg/D  -10.3 (VIOLATED)
+
+The path runs from the ring node's request register, on the slice's
+``ring_clk`` tree, into the first stage of the core's synchronizer, on its
+``clk`` tree. Both take ``test_ph0`` in the test modes, but column 0's
+``ring_clk`` pins received it 48.9 ps before the ``clk`` pins (338.0 and
+386.9 ps at the fast corner): the columns session had delayed the clk
+column by 20 ps on the routed layout and left ring_clk as the tree set it.
+
+Trials on copies of R28
+-----------------------
+
+*Routing violations.* The wires of the 44 signal and clock nets named in
+the 113 violations were cleared on a copy of the layout before its columns
+session, and detailed routing was run again with the ECO's arguments
+(build/r28_drt): after 60 minutes on four threads no violation was left.
+The ECO now does this itself, at most twice (commit ca3cd3a).
+
+*ring_clk columns.* A last ECO session times the shift mode on the final
+extraction and trims each ring_clk column by threshold voltages until its
+slices' pins lie at a set lag behind their clk pins (build/r28_ring). With
+no lag it moved columns 0, 1 and 3 from -23.4, +6.3 and +15.9 ps to within
+2.3 ps with four swaps, and flat hold at the fast corner in shift and
+capture went from -12.0 to -4.1 ps on the same two endpoints
+(build/flat_r28_ring). The rest is the derate on the two columns' own
+200 ps of clock path, which the slice's sign-off, with its pins ideal, does
+not see. The ring node's request is the short direction, so the session
+was run again with the ring_clk pins set 5 ps after the clk pins: column 0
+ended 4.7 and 6.1 ps after them at the slow corner, and flat hold at the
+fast corner went to -2.5 ps on the same two endpoints
+(build/flat_r28_ring2). The session is in the flow with that lag (commit
+below); the remaining miss stays listed.

@@ -130,7 +130,7 @@ ROUTE_THREADS = 4
 ECO_SCRIPT = flow/eco.tcl
 ECO_FILES = flow/spef_merge.py
 ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast reroute_repair reroute_repair \
-  reroute route extract_routed routed_repair extract_routed columns
+  reroute route extract_routed routed_repair extract_routed columns ring_columns
 ECO_THREADS = 4
 # every net on a scan-enable pin routed again from the start, as in the slice
 ECO_REROUTE_SCAN_ENABLE = 1
@@ -151,11 +151,16 @@ ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4
 ECO_COLUMNS = 4
 # Measured this way, every ring_clk column of R20 stood 26 to 58 ps after
 # the mean ring register, the eastern ones too, which the figures do not
-# limit, so ring_clk is left as the tree set it.
+# limit, so ring_clk is not set against the ring registers.
 ECO_COLUMN_PORTS = clk
 ECO_COLUMN_SLICE = u_slice_
 ECO_COLUMN_MUX = u_test_clock.u_col%c_%p_mux.u_mux
 ECO_COLUMN_TOLERANCE_PS = 3
+# each ring_clk column brought to 5 ps after its slices' clk pins in the
+# shift mode, since the ring node's requests into the core are the paths
+# that the columns' derates leave short of hold
+ECO_PIN_COLUMN_PORTS = ring_clk clk
+ECO_PIN_COLUMN_LAG_PS = 5
 
 # GDS
 GDS_BLOCK_LEFS = build/fpc_slice/eco/fpc_slice.lef

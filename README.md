@@ -54,18 +54,18 @@ record gives its commit.
 | slice setup, slow corner, sign-off | 0 | +20.5 ps (R22 -87.4 ps on 1 endpoint) | R29, R25 |
 | slice hold, every mode and corner, sign-off | 0 | +6.3 ps (R22 -3.6 ps on 1) | R29, R25 |
 | top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner: setup +7.3 ps, hold +7.4 ps (R23: setup -14.6 ps on one endpoint, fw_in[93]) | R28 |
-| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup -16.9 ps on 81 endpoints (80 clock-gate enables inside R21's slices, and fw_in[93]); hold in shift and capture -24.7 ps (slow) and -47.2 ps (fast) inside the slices, from the ring_clk pins' phase 72 to 93 ps after the clk pins; func hold met (+4.3 ps) | R21 and R23, flat run |
+| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup +7.3 ps, hold +6.6 ps; shift and capture hold at the fast corner -12.0 ps on two endpoints in column 0's slices (ring node request into the core's synchronizer); -2.5 ps on a copy with the ring_clk columns trimmed to the clk pins (R23: -47.2 ps) | R28 with R25, flat run |
 | detailed-routing violations | 0 | slice 0; top 113 after its ECO's last routing, on scan-enable nets (R23 0) | R29, R28 |
 | DRC, LVS, equivalence | sign-off | slice passes; top DRC, LVS, equivalence and rtl pass | R25, R23 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R25 |
 | slice macro clocks ahead of the flops | 40 to 50 ps | 45.8, 40.4, 45.3 and 45.0 ps on sign-off's parasitics (R25 ways 2 and 3 at 39.0 and 38.7 ps) | R29 |
 | clock-pin slew, typical corner | 60 ps | slice 34.5 ps; top 36.6 ps (R23 131.2 ps on 10 register clock pins) | R29, R28 |
 | port-register skew | 55.6 ps | slice 42.9 ps (R22 63.6 ps on 99 of 1,802); top 46.8 ps | R29, R28 |
-| slices' flops against the top's mean flop, slow corner | within 10 ps | columns 2 and 3 within 2.9 ps; columns 0 and 1 +20.4 to +30.3 ps (R11 up to +49.8 ps) | R20 |
+| slices' flops against the top's mean flop, slow corner | within 10 ps | every slice within 2.6 ps (R20: columns 0 and 1 +20.4 to +30.3 ps) | R28 |
 | data-pin slew | 320 ps | slice 315.4 ps; top passes with the limit on every pin, the slices' input pins included (R27: 824 slice input pins over, up to 770.0 ps) | R29, R28 |
-| hold buffers, all modes together | under 8% of cell area | slice 4.42%; top 7.37% (R11 9.64%) | R25, R20 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.487% at a tree buffer, 0.311% (VDD) and 0.294% (VSS) in shift; top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views | R29, R23 |
-| SLVT share | at most 32% of cells | slice 13.1%, top 4.0% (routed) | R25, R20 |
+| hold buffers, all modes together | under 8% of cell area | slice 4.42%; top 6.87% (R11 9.64%) | R29, R28 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.487% at a tree buffer, 0.311% (VDD) and 0.294% (VSS) in shift; top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views (R23), 0.543% and 0.550% in shift (R28) | R29, R23, R28 |
+| SLVT share | at most 32% of cells | slice 13.1%, top 4.1% | R29, R28 |
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.8% routed, 1.589 | R29, R25 |
 | top channels | at most 12 um | 4.32 um | R03 |
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
