@@ -793,14 +793,14 @@ column 0's ``ring_clk`` pins 49 ps ahead of their ``clk`` pins at the fast
 corner, where flat timing missed hold by 12 ps from the ring node's request
 into the core's synchronizer. The last session therefore times the shift
 mode and trims each ``ring_clk`` column in the same way until its pins lie
-within 3 ps of 5 ps after the same slices' ``clk`` pins
+within 3 ps of 10 ps after the same slices' ``clk`` pins
 (``ECO_PIN_COLUMN_PORTS``, ``ECO_PIN_COLUMN_LAG_PS``). With no lag, on a
 copy of R28, it moved columns 0, 1 and 3 from -23.4, +6.3 and +15.9 ps to
 within 2.3 ps with four swaps, and flat hold went from -12.0 to -4.1 ps;
 the derate on the two columns' own 200 ps of clock path, which the slice's
 sign-off with ideal pins does not see, takes the rest, and the ring node's
 requests into the core are the short direction, hence the lag (-2.5 ps on
-the same copy).
+the same copy with 5 ps, -1.6 ps with 10 ps).
 
 Checks
 ------

@@ -157,5 +157,8 @@ not see. The ring node's request is the short direction, so the session
 was run again with the ring_clk pins set 5 ps after the clk pins: column 0
 ended 4.7 and 6.1 ps after them at the slow corner, and flat hold at the
 fast corner went to -2.5 ps on the same two endpoints
-(build/flat_r28_ring2). The session is in the flow with that lag (commit
-below); the remaining miss stays listed.
+(build/flat_r28_ring2). With a 10 ps lag column 0 ended 6.7 and 8.2 ps
+behind, and flat hold went to -1.6 ps on ``u_slice_0`` alone, with every
+other test-phase group at +4.3 ps or more (build/flat_r28_ring3). The
+session is in the flow with the 10 ps lag; the remaining miss stays
+listed.

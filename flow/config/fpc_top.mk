@@ -156,11 +156,11 @@ ECO_COLUMN_PORTS = clk
 ECO_COLUMN_SLICE = u_slice_
 ECO_COLUMN_MUX = u_test_clock.u_col%c_%p_mux.u_mux
 ECO_COLUMN_TOLERANCE_PS = 3
-# each ring_clk column brought to 5 ps after its slices' clk pins in the
+# each ring_clk column brought to 10 ps after its slices' clk pins in the
 # shift mode, since the ring node's requests into the core are the paths
 # that the columns' derates leave short of hold
 ECO_PIN_COLUMN_PORTS = ring_clk clk
-ECO_PIN_COLUMN_LAG_PS = 5
+ECO_PIN_COLUMN_LAG_PS = 10
 
 # GDS
 GDS_BLOCK_LEFS = build/fpc_slice/eco/fpc_slice.lef

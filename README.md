@@ -54,7 +54,7 @@ record gives its commit.
 | slice setup, slow corner, sign-off | 0 | +20.5 ps (R22 -87.4 ps on 1 endpoint) | R29, R25 |
 | slice hold, every mode and corner, sign-off | 0 | +6.3 ps (R22 -3.6 ps on 1) | R29, R25 |
 | top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner: setup +7.3 ps, hold +7.4 ps (R23: setup -14.6 ps on one endpoint, fw_in[93]) | R28 |
-| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup +7.3 ps, hold +6.6 ps; shift and capture hold at the fast corner -12.0 ps on two endpoints in column 0's slices (ring node request into the core's synchronizer); -2.5 ps on a copy with the ring_clk columns trimmed to the clk pins (R23: -47.2 ps) | R28 with R25, flat run |
+| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup +7.3 ps, hold +6.6 ps; shift and capture hold at the fast corner -12.0 ps on two endpoints in column 0's slices (ring node request into the core's synchronizer); -1.6 ps on one endpoint on a copy with the ring_clk columns set 10 ps behind the clk pins (R23: -47.2 ps) | R28 with R25, flat run |
 | detailed-routing violations | 0 | slice 0; top 113 after its ECO's last routing, on scan-enable nets (R23 0) | R29, R28 |
 | DRC, LVS, equivalence | sign-off | slice passes; top DRC, LVS, equivalence and rtl pass | R25, R23 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R25 |
