@@ -3,6 +3,7 @@ module fpc_mshr_file #(
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     test_mode,
 
   input  logic [92:0]              p2_fp,
   input  logic [92:0]              p3_fp,
@@ -357,7 +358,7 @@ module fpc_mshr_file #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !test_mode) begin
       assert (entries_free == free_count);
       assert (!(alloc && free == '0));
       assert (!(merge && (match & (match - 1'b1)) != '0));

@@ -70,15 +70,16 @@ module fpc_ring_target (
     else if (acc_valid | abort) xing_ack <= 1'b1;
   end
 
-  // xing_error resets to 1, which is the answer to an aborted request and
-  // also what the ring side reads if a reset cuts an acknowledge short
+  // the result has no reset and changes only with a rising acknowledge, since
+  // the ring side can still take it on its delayed copy of an acknowledge
+  // that a core reset has just dropped
   always_ff @(posedge clk) begin
-    if (rst) begin
-      xing_rdata <= '0;
-      xing_error <= 1'b1;
-    end else if (acc_valid) begin
+    if (acc_valid) begin
       xing_rdata <= acc_rdata;
       xing_error <= acc_error;
+    end else if (!rst & abort & request_seen & !xing_ack) begin
+      xing_rdata <= '0;
+      xing_error <= 1'b1;
     end
   end
 

@@ -1,6 +1,7 @@
 module fpc_rsp_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   input  logic        first_valid,
   input  logic [51:0] first_data,
@@ -103,7 +104,7 @@ module fpc_rsp_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !test_mode) begin
       assert ({1'b0, count} + 4'(push_first) + 4'(push_second) - 4'(take_queue) <= 4'(DEPTH));
       assert (credits <= 3'd4);
     end

@@ -156,6 +156,7 @@ module fpc_slice #(
   ) u_core (
     .clk              (clk),
     .rst              (core_rst),
+    .test_mode        (test_mode),
     .slice_id         (slice_id),
     .req_valid        (req_valid),
     .req_op           (req_op),

@@ -3,6 +3,7 @@ module fpc_slice_core #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_mode,
   input  logic [2:0]        slice_id,
 
   input  logic              req_valid,
@@ -234,6 +235,7 @@ module fpc_slice_core #(
   fpc_req_queue u_req_queue (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (test_mode),
     .credit_enable (cfg_enable && init_done),
     .req_valid     (req_valid),
     .req_op        (req_op),
@@ -457,6 +459,7 @@ module fpc_slice_core #(
   fpc_rsp_queue u_rsp_queue (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (test_mode),
     .first_valid  (p3_rsp_write),
     .first_data   (p3_rsp_data),
     .second_valid (walk_rsp_write),
@@ -475,6 +478,7 @@ module fpc_slice_core #(
   ) u_mshr_file (
     .clk              (clk),
     .rst              (rst),
+    .test_mode        (test_mode),
     .p2_fp            (p2_fp),
     .p3_fp            (p3_fp),
     .match_any        (match_any),
@@ -527,6 +531,7 @@ module fpc_slice_core #(
   fpc_wait_list u_wait_list (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (test_mode),
     .append        (append),
     .append_linked (merge && match_linked),
     .append_tail   (match_tail),
@@ -540,6 +545,7 @@ module fpc_slice_core #(
   fpc_walk u_walk (
     .clk          (clk),
     .rst          (rst),
+    .test_mode    (test_mode),
     .start        (fill_done && walk_linked),
     .start_head   (walk_head),
     .start_tail   (walk_tail),
@@ -664,8 +670,10 @@ module fpc_slice_core #(
     end
   end
 
+  // in the test modes the state comes from a scan load, not a reset, so the
+  // invariants below and those of the submodules are not checked there
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !test_mode) begin
       assert (!(p1_valid && way_write));
       assert (!(way_write && (p3_hit & ~write_ways) != 4'b0000));
       assert (!(fill_done && p3_any_hit));

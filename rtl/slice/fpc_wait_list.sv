@@ -1,6 +1,7 @@
 module fpc_wait_list (
   input  logic       clk,
   input  logic       rst,
+  input  logic       test_mode,
 
   input  logic       append,
   input  logic       append_linked,
@@ -68,7 +69,7 @@ module fpc_wait_list (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !test_mode) begin
       assert (rows_free == free_count);
       assert (!(append && free == 32'b0));
       assert (!(walk_read && free[walk_row]));

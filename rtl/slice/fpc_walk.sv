@@ -1,6 +1,7 @@
 module fpc_walk (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   input  logic        start,
   input  logic [4:0]  start_head,
@@ -77,7 +78,7 @@ module fpc_walk (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !test_mode) begin
       assert (!(start && !idle));
     end
   end
