@@ -1,6 +1,7 @@
 module fpc_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        test_mode,
   input  logic [3:0]  node_id,
   input  logic        core_rst,
 
@@ -108,6 +109,15 @@ module fpc_ring_node (
   assign xing_write = ring_out_write;
   assign xing_addr = ring_out_addr;
   assign xing_wdata = ring_out_data;
+
+  // the core side must hold its result for as long as this side can take it,
+  // through a core reset too; the check is on every change of the result, since
+  // it comes from the other clock domain
+  always @(xing_rdata or xing_error) begin
+    if (!ring_rst && !test_mode) begin
+      assert (!ack_seen);
+    end
+  end
 
   // reset record
   always_ff @(posedge ring_clk) begin

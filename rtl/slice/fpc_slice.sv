@@ -346,6 +346,7 @@ module fpc_slice #(
   fpc_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
+    .test_mode      (test_mode),
     .node_id        ({1'b0, slice_id}),
     .core_rst       (core_rst),
     .ring_in_valid  (ring_in_valid),

@@ -531,6 +531,7 @@ module fpc_top (
   fpc_ring_node u_ring_node (
     .ring_clk       (top_ring_clk),
     .ring_rst       (ring_rst),
+    .test_mode      (test_mode),
     .node_id        (4'd8),
     .core_rst       (core_rst),
     .ring_in_valid  (ring_in_valid),
