@@ -100,7 +100,7 @@ reason = "held stable while the request is high and taken in the core domain aft
 scheme = "qualified"
 from = ["u_ring_target.xing_error_reg", "u_ring_target.xing_rdata[*]_reg"]
 to = ["u_ring_node.ring_out_error_reg", "u_ring_node.ring_out_data[*]_reg"]
-reason = "loaded only at the core edge that raises the acknowledge and never reset, so stable while the ring domain sees the acknowledge, and taken there after the synchronized acknowledge"
+reason = "never reset, and loaded only where the core performs the access or answers an aborted request, neither of which happens while the ring domain can see the acknowledge, given the 40 ns minimum core reset; taken in the ring domain after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"

@@ -70,9 +70,10 @@ module fpc_ring_target (
     else if (acc_valid | abort) xing_ack <= 1'b1;
   end
 
-  // the result has no reset and changes only with a rising acknowledge, since
-  // the ring side can still take it on its delayed copy of an acknowledge
-  // that a core reset has just dropped
+  // the result has no reset, because the ring side can still take it on its
+  // delayed copy of an acknowledge that a core reset has just dropped; it is
+  // loaded where the access is performed and where an aborted request is
+  // answered, neither of which can happen while that copy is high
   always_ff @(posedge clk) begin
     if (acc_valid) begin
       xing_rdata <= acc_rdata;
