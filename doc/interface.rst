@@ -286,17 +286,18 @@ and 3 the least recent.
 * A hit (lookup or insert) accesses its way. A probationary way that is hit
   with its referenced bit 0 sets that bit. One that is hit with the bit
   already set is promoted: protected becomes 1 and referenced 0. If that
-  would make three protected ways, the protected way with the highest rank
-  after the access, other than ``w``, is demoted to probationary with
-  referenced 0, the lowest-numbered of them on a tie.
+  would make three protected ways (counting the protected bit of every way),
+  the protected way with the highest rank after the access, other than ``w``,
+  is demoted to probationary with referenced 0, the lowest-numbered of them on
+  a tie.
 * A new line (a fill or an insert that found neither a way nor an entry) is
   written to the victim way with protected 0 and referenced 0, and accesses
   it.
 * The victim is the lowest-numbered invalid way. When all four are valid, it
   is the probationary way with the highest rank, the lowest-numbered of them
   on a tie.
-* A way whose parity is odd counts as invalid everywhere. It never hits, it is
-  taken as a victim first and it is never written back.
+* A way whose parity is odd counts as invalid. It never hits, it is taken as a
+  victim first and it is never written back.
 
 A lookup miss and an insert that merges onto a miss-status entry leave the
 state unchanged. After the zero-initialization every set reads as 16 zeros.
@@ -322,18 +323,22 @@ Ring
 
 The ring passes packets from ``ring_in`` through the top node and slices 0, 4,
 1, 5, 2, 6, 3 and 7 to ``ring_out``, one ``ring_clk`` cycle at each node. A
-node serves a packet with its own node number and ``done`` 0. It holds the
-packet until the access completes and then sends it on with ``done`` 1, the
-read data, and ``error``. Every other packet passes unchanged. A packet whose
-node number matches no node returns with ``done`` 0. The host sends one packet
-and waits for it on ``ring_out`` before sending the next; a packet that
-reaches a node while that node holds another is dropped.
+packet that no node holds leaves ``ring_out`` 10 ``ring_clk`` cycles after it
+entered, one at each of the nine nodes and one in the top's output register, so
+a host that samples at rising edges sees it at the tenth edge after the one
+that took it from ``ring_in``. A node serves a packet with its own node number
+and ``done`` 0. It holds the packet until the access completes and then sends
+it on with ``done`` 1, the read data, and ``error``. Every other packet passes
+unchanged. A packet whose node number matches no node returns with ``done`` 0.
+The host sends one packet and waits for it on ``ring_out`` before sending the
+next; a packet that reaches a node while that node holds another is dropped.
 
 A ring access to a core-domain register crosses to ``clk`` and back and takes
 at most 8 ``ring_clk`` cycles at a node when ``clk`` runs. An access fails, with
-``error`` 1 and no effect, when the address is not mapped, when the register is
-read-only and written, when the core domain is in reset, and when a core reset
-happened while the access was under way.
+``error`` 1 and no effect, when the address is not mapped and when the register
+is read-only and written. An access to a core-domain register also fails when
+the core domain is in reset. The outcome of one under way at a core reset is
+given under Resets.
 
 Slice registers (nodes 0 to 7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,12 +346,12 @@ Slice registers (nodes 0 to 7)
 ===== =============== ====== ===== ===============================================================
 addr  name            access reset contents
 ===== =============== ====== ===== ===============================================================
-0x00  CTRL            RW     0     bit 0 ENABLE: the slice takes requests
+0x00  CTRL            RW     0     bit 0 ENABLE: the slice gives request credits
 0x01  STATUS          RO     0     bit 0 INIT_DONE, 1 BIST_BUSY, 2 BIST_DONE, 3 BIST_FAIL, 4 IDLE,
                                    5 WAS_ENABLED
 0x02  INDEX_BASE_LO   RW     0     bits 31:6 of the index base; bits 5:0 read as 0
 0x03  INDEX_BASE_HI   RW     0     bits 7:0 are base bits 39:32
-0x04  BUCKET_BITS     RW     0     bits 4:0 are B; writing a value above 20 stores 20
+0x04  BUCKET_BITS     RW     0     bits 4:0 are B, and writing a word above 20 stores 20
 0x05  PARITY_INJECT   RW     0     bit 7 ARM, bits 6:0 BIT
 0x06  BIST_START      WO           writing bit 0 as 1 starts the march test
 0x07  PARITY_ERRORS   RW     0     bits 15:0, saturating count; any write clears it
@@ -355,12 +360,14 @@ addr  name            access reset contents
 0x0a  RESET_SEEN      RW     1     bit 0, set by either reset; writing 1 clears it
 ===== =============== ====== ===== ===============================================================
 
-Unused bits read as 0. RESET_SEEN lives in the ring domain and can be read and
-cleared while the core domain is in reset. A read of BIST_START returns 0.
+Unused bits read as 0. RESET_SEEN lives in the ring node, which serves every
+access to it in any state of the core. While the core is in reset, a write to
+it returns ``error`` 0 and has no effect. A read of BIST_START returns 0.
 
-* The slice takes requests only while ENABLE and INIT_DONE are both 1.
+* The slice gives request credits only while ENABLE and INIT_DONE are both 1.
 * INIT_DONE is 1 once the zero-initialization after a reset or after BIST has
-  finished (256 cycles of ``clk``).
+  finished (256 cycles of ``clk``). It is 0 from a BIST start until the
+  zero-initialization after it has finished.
 * IDLE is 1 when no miss-status entry is in use, the walk is idle and no
   request is in the slice.
 * WAS_ENABLED is 1 once ENABLE has been 1 since the last core reset.
@@ -372,15 +379,15 @@ cleared while the core domain is in reset. A read of BIST_START returns 0.
   READ_ERRORS counts bucket reads with an error in either beat.
 * A write that meets a change by the hardware in the same cycle wins, so a
   counter write clears the counter and the event of that cycle is lost, and a
-  PARITY_INJECT write wins over the clearing of ARM. RESET_SEEN stays 1 while
-  the core is in reset, and a clear has no effect then. Writing 0 to
-  BIST_START does nothing.
+  PARITY_INJECT write wins over the clearing of ARM. Writing 0 to BIST_START
+  does nothing.
 * BIST_START is accepted only when WAS_ENABLED is 0, INIT_DONE is 1 and BIST
   is not busy; otherwise the write fails with ``error`` 1. BIST sets BIST_BUSY,
   tests all six memories with a march C- test at full speed, then sets
   BIST_DONE, sets BIST_FAIL if any read differed, and runs the
   zero-initialization again. BIST_DONE and BIST_FAIL clear at the next start
-  and at a core reset. BIST takes at most 2,600 cycles of ``clk``.
+  and at a core reset. BIST_DONE is set at most 2,600 cycles of ``clk`` after
+  the start, and the zero-initialization takes 256 more.
 
 Top registers (node 8)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -399,8 +406,15 @@ Start-up
 After ``rst_n`` every slice writes zeros to all its way and LRU rows. The host
 then, for each slice, writes INDEX_BASE_LO, INDEX_BASE_HI and BUCKET_BITS,
 waits for INIT_DONE, and sets CTRL.ENABLE. Last it sets the top's
-CTRL.ENABLE. A slice clears ENABLE to stop taking requests; the ones it holds
-complete. Clearing the top's ENABLE lowers ``dp_req_ready`` at once.
+CTRL.ENABLE. Each bucket read and write-back uses INDEX_BASE and BUCKET_BITS as
+they stand when it is issued. They are changed only while no request for the
+slice is outstanding and STATUS.IDLE is 1.
+
+A slice whose ENABLE is cleared gives no more request credits, and every request
+already sent to it completes. The top can still send it as many requests as it
+holds credits for, up to 8. Later requests for it wait in the top until the
+slice is enabled again. Clearing the top's ENABLE lowers ``dp_req_ready`` at
+once.
 
 Resets
 ------
@@ -419,9 +433,11 @@ reset           effect
                 ``m_axi_bready`` are 0 during reset. After release the slices
                 zero-initialize and the block stays disabled until configured. The
                 AXI4 interconnect must be reset with it. RESET_SEEN is set. A ring
-                access under way at the reset fails with ``error`` 1. The ring itself
-                keeps running, and a packet for a node whose core is in reset returns
-                at once with ``error`` 1. The test clock divider is reset.
+                access that the core has not acknowledged when the reset asserts
+                fails with ``error`` 1. One that it has acknowledged returns either
+                its result or ``error`` 1. The ring itself keeps running, and a
+                packet for a core-domain register of a node whose core is in reset
+                returns at once with ``error`` 1. The test clock divider is reset.
 ``ring_rst_n``  Aborts the ring packet in flight, which never returns, and clears the
                 ring nodes. ``ring_out_valid`` is 0 during reset. The core keeps
                 running and keeps its configuration, cache and counters. A write that
@@ -437,9 +453,9 @@ after the synchronizer, so these ports open three cycles after ``rst_n``
 rises.
 
 * After ``rst_n`` rises, ``dp_req_ready`` stays 0 because the block is disabled
-  until it is configured. A ring packet for a slice or the top that reaches its
-  node within three ``ring_clk`` cycles of the release still sees the core in
-  reset and returns with ``error`` 1; later packets are served.
+  until it is configured. A ring packet for a core-domain register that reaches
+  its node within three ``ring_clk`` cycles of the release still sees the core
+  in reset and returns with ``error`` 1. Later packets are served.
 * A ring packet on ``ring_in`` at the first or second rising edge of
   ``ring_clk`` after ``ring_rst_n`` rises is lost, because the top node is
   still in reset. From the third edge on the ring takes a packet.
@@ -529,6 +545,14 @@ ring_in_*       in          the packet fields above, on ``ring_clk``
 ring_out_*      out         the packet fields above, on ``ring_clk``
 =============== ===== ===== =====================================================
 
-After its core reset a slice holds its credits for ``req`` and gives them, 8
-in all, once it is enabled and initialized. The hub gives the slice 4 credits
-for ``rsp``, and the top 2 for ``ar`` and 2 for ``wb``, each after its own reset.
+After its core reset a slice withholds its credits for ``req`` and gives them,
+8 in all, once it is enabled and initialized. The slice leaves its core reset
+holding 4 credits for ``rsp``, 2 for ``ar`` and 2 for ``wb``, and the hub and
+the top send one pulse for each place that they free.
+
+The top's valid and ready ports are gated as soon as their reset pin falls
+(Resets), but a slice's ``rsp_valid``, ``ar_valid``, ``wb_valid`` and
+``req_credit`` are registers cleared at the first rising edge of ``clk`` after
+its ``rst_n`` falls, and its ``ring_out_valid`` at the first rising edge of
+``ring_clk`` after its ``ring_rst_n`` falls. Each of them can therefore still be
+high at that edge, ``ring_out_valid`` with a finished packet's ``done`` 1.

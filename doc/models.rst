@@ -297,9 +297,7 @@ Write-back errors
 
 A write-back error that leaves the slot unchanged makes later lookups return the
 address that the slot held before, which can be older than an acknowledged
-insert. The interface allows it as a loss. The Collisions table of the
-interface should list it, because it is the one case in which a superseded
-address is returned.
+insert. The interface allows it as a loss.
 
 Counterexamples for the testbench
 ---------------------------------

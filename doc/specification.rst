@@ -259,19 +259,28 @@ side raises a request with the address and data held stable, the core side sees
 it through two flip-flops, performs the access, and raises an acknowledge with
 the read data and error bit held stable; the ring side sees the acknowledge
 through two flip-flops, captures the result and drops the request, and the core
-side drops the acknowledge when it sees the request low.
+side drops the acknowledge when it sees the request low. The result has no
+reset. It is loaded with the access's read data and error bit at the edge that
+performs the access, and with 0 and error 1 at the edge that acknowledges an
+aborted request. Neither happens while the ring side's synchronized copy of the
+acknowledge is high, so the result stays stable for the ring side also when a
+core reset drops the acknowledge before that copy has fallen.
 
 The core side comes out of its own reset with an abort flag set. While the flag
 is set, a request that is seen high is acknowledged with error 1 and no access,
 and the flag clears once the request is seen low after the synchronizer has
 refilled, two ``clk`` cycles after the reset. The ring side never abandons a
-handshake that it has started: a packet under way at a core reset is held
-until the core leaves reset and then returns with error 1. So a core reset during an
-access never completes it, and an ENABLE write cannot land in a core that lost
-its configuration. The ring side reads the core domain's synchronized reset
-state and fails a packet at once while the core is in reset. A ring reset alone
-clears the ring side; the core side sees the request fall and drops its
-acknowledge within three ``clk`` cycles, well inside the 40 ns minimum length.
+handshake that it has started. A packet is held until the core leaves reset
+and then returns with error 1 when the core had not acknowledged it as the
+core reset asserted, or when the reset cut its acknowledge too short for the
+ring side to see. When the ring side sees the acknowledge, the packet returns
+with the access's result. An access is never performed after a core reset
+that it met, so an ENABLE write cannot land in a core that lost its
+configuration. The ring side reads the core domain's synchronized reset state
+and fails a packet for a core-domain register at once while the core is in
+reset. A ring reset alone clears the ring side; the core side sees the request
+fall and drops its acknowledge within three ``clk`` cycles, well inside the
+40 ns minimum length.
 
 RESET_SEEN is a ring-domain flip-flop set through a two-flop synchronizer from the
 core reset, so the 40 ns minimum length of ``rst_n`` covers its four ring cycles.
@@ -381,7 +390,7 @@ meet this rule.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f00bf86, the last commit that changed ``rtl/``,
+The RTL was frozen at commit f00bf86,
 after the first full pass of both levels through routing, GDS and sign-off
 (runs R06 to R08). The die outlines at that point are 181.008 x 113.94 um for
 the slice (core 178.848 x 111.780 um, sized for 54% utilization) and
@@ -410,4 +419,18 @@ entry a cycle later, the beat count     and missed setup at sign-off by 1.2 to 2
 forwarded to the next beat              flow attempts (R15a, R17a, R17b) and by 60.3 ps with the ID
                                         decoded ahead of its register (R19, reverted). With the match
                                         registered every such enable meets (R22, R24).
+``fpc_ring_target``: the result         The ring side can take the result on its synchronized copy of
+(``xing_rdata``, ``xing_error``) is     an acknowledge that a core reset has already dropped, so an
+not reset and is loaded only as the     acknowledged read's result must stay stable for it through the
+access is performed or an aborted       reset. In the test modes the state of the core modules comes
+request is acknowledged. The            from a scan load and not from a reset. The ring node's
+invariant assertions of                 assertion checks the ring target's stable result in simulation,
+``fpc_req_queue``, ``fpc_rsp_queue``,   outside the ring reset and the test modes. Synthesis ignores
+``fpc_mshr_file``, ``fpc_wait_list``,   assertions, so only the ring target changes in the netlist.
+``fpc_walk`` and ``fpc_slice_core``
+are checked only while ``test_mode``
+is 0. ``fpc_ring_node`` asserts that
+the result does not change while its
+synchronized acknowledge is high
+(commits 9c3a97d, 1ec6e9c and 7962532).
 ======================================= ============================================================

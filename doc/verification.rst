@@ -171,17 +171,19 @@ plusargs                      drives and checks
                               again, no write-back, PARITY_ERRORS as modelled). On every slice, a line with
                               an inverted address bit inserted into each of the four ways. PARITY_INJECT on a fill, and on a dirty
                               way replaced by the next insert.
-``+test=core_reset +seed=1``  ``rst_n`` for 40 ns in random traffic. A request offered from the first cycle
-                              after it and a RESET_SEEN read in the first ring cycle. RESET_SEEN set on all
-                              nodes, and the configuration of every slice read back as reset. Nothing is
-                              accepted before the top is enabled. A 300 ns reset during which RESET_SEEN
-                              reads 1 and cannot be cleared and core registers refuse. ``rst_n`` 2 to 7 ring
-                              cycles after a write of CTRL.ENABLE to each slice, and 0 to 2 after one to the
-                              top, after which the node stays disabled (CTRL 0, and for a slice WAS_ENABLED 0 and a request
-                              to it unanswered) until ENABLE is written again. For each of the nine nodes,
-                              ``rst_n`` falls after a ``clk`` edge and just before a ``ring_clk`` edge, and
-                              a packet reaching the node two ring cycles later must fail at once (done 1,
-                              error 1) while ``rst_n`` is still low.
+``+test=core_reset +seed=1``  ``rst_n`` for 40 ns in random traffic. A request offered from the first cycle after
+                              it and a RESET_SEEN read in the first ring cycle, which must return done 1 and, with
+                              error 0, read 1 (error 1 is also accepted, which the interface does not allow).
+                              RESET_SEEN set on all nodes, and the configuration of every slice read back as reset.
+                              Nothing is accepted before the top is enabled. A 300 ns reset during which RESET_SEEN
+                              reads 1 and cannot be cleared and core registers refuse. ``rst_n`` 2 to 7 ring cycles
+                              after a write of CTRL.ENABLE to each slice, and 0 to 2 after one to the top. The
+                              write returns done 1 with either error, since the core may have acknowledged it
+                              before the reset, and the node stays disabled (CTRL 0, and for a slice WAS_ENABLED 0
+                              and a request to it unanswered) until ENABLE is written again. For each of the nine
+                              nodes, ``rst_n`` falls after a ``clk`` edge and just before a ``ring_clk`` edge, and
+                              a packet reaching the node two ring cycles later must fail at once (done 1, error 1)
+                              while ``rst_n`` is still low.
 ``+test=ring_reset +seed=2``  ``ring_rst_n`` for 40 ns at every ring cycle of one access while requests keep
                               running; the packet in flight never returns; a write sent during the reset and
                               one sent in the first ring cycle after it are lost; an access in the third
@@ -659,14 +661,7 @@ Readings of the documents
 
 Where the documents leave a choice, the bench takes the following reading.
 
-* A read of RESET_SEEN reaches a ring-domain register, so it is served in the
-  first ring cycle after ``rst_n`` ends. It may instead fail with error 1 under
-  the rule that a packet reaching its node within three ring cycles of the
-  release sees the core in reset; a success must read 1.
 * A way whose parity is odd counts in PARITY_ERRORS even when its valid bit is
   the inverted one.
-* When an ENABLE write meets a core reset, the packet must return with done 1.
-  Error 0 is accepted only because the write may have completed before the
-  reset, which clears ENABLE anyway; the slice must read CTRL 0 afterwards.
 * The insert rates are checked within 2 cycles over the measured window, once
   the slice's 8 credits are in use.
