@@ -410,8 +410,8 @@ depends on a hash file that is rewritten only when the hash changes. Each
 tool run uses four threads. Detailed routing (``ROUTE_THREADS``) and the
 ECOs (``ECO_THREADS``) have a count of their own, which a ``THREADS`` given
 to make does not change, since a layout repeats exactly only at the thread
-count it was made with. Both are four, the count at which R25 and the top
-built on it were routed.
+count it was made with. Both are four at the slice and eight at the top,
+whose detailed routing takes over an hour at four.
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~

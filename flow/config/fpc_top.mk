@@ -120,7 +120,7 @@ REPAIR_HOLD_BUFFER_PCT = 40
 
 # routing
 ROUTE_LAYER_ADJUSTMENT = 0.25
-ROUTE_THREADS = 4
+ROUTE_THREADS = 8
 
 # ECO on the routed top, the slice's script: functional repair with a buffer
 # at the ports that met logic directly, hold in each test mode a corner a
@@ -131,7 +131,7 @@ ECO_SCRIPT = flow/eco.tcl
 ECO_FILES = flow/spef_merge.py
 ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast reroute_repair reroute_repair \
   reroute route extract_routed routed_repair extract_routed columns ring_columns
-ECO_THREADS = 4
+ECO_THREADS = 8
 # every net on a scan-enable pin routed again from the start, as in the slice
 ECO_REROUTE_SCAN_ENABLE = 1
 # every signal net routed again on its guides after the repairs, the clock
