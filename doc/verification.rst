@@ -28,7 +28,8 @@ not compile in reasonable time otherwise. For the same reason the ring host
 serves all accesses from one process.
 
 Clocks run at ``+period_ns`` for ``clk`` (1.111 ns by default), 10 ns for
-``ring_clk`` and 2.5 ns for ``test_clk``. The ring and test clocks start at
+``ring_clk`` and 2.5 ns for ``test_clk``, and ``clk`` and ``ring_clk`` are held
+low during the test protocol at the start of two runs. The ring and test clocks start at
 offsets taken from ``+seed``, so their phase against ``clk`` differs between
 runs and drifts within a run. Every random choice comes from the bench's own
 generators seeded by ``+seed`` (1 by default), so a run repeats exactly.
@@ -184,25 +185,31 @@ plusargs                      drives and checks
                               nodes, ``rst_n`` falls after a ``clk`` edge and just before a ``ring_clk`` edge, and
                               a packet reaching the node two ring cycles later must fail at once (done 1, error 1)
                               while ``rst_n`` is still low.
+                              Then a read of INDEX_BASE_LO on slice 3 and of the top's ID, each under a 40 ns
+                              ``rst_n`` that falls in the middle of one ``clk`` cycle, once for each of the 55
+                              cycles (60 ns) after the packet reaches its node, the slice's register written with a
+                              new value before each read. Every packet must return with done 1, and with error 1 or
+                              with error 0 and the value from before the reset, and both outcomes must occur at
+                              each node. Slice 3 is then configured and serves 60 requests.
 ``+test=ring_reset +seed=2``  ``ring_rst_n`` for 40 ns at every ring cycle of one access while requests keep
                               running; the packet in flight never returns; a write sent during the reset and
                               one sent in the first ring cycle after it are lost; an access in the third
                               ring cycle works; configuration, enables and counters kept
-``+test=both_resets +seed=3`` both resets together for 40 ns, twice, from random traffic with a packet in
-                              flight; the packet never returns; a write in the first ring cycle after is
-                              lost; RESET_SEEN set; start-up and traffic again
-``+test=bist``                Register map (ID, read-only and unmapped addresses, RESET_SEEN writes, a node
-                              that does not exist), and on every slice the masks of INDEX_BASE, BUCKET_BITS
-                              above 20, PARITY_INJECT read back, a counter write, and WAS_ENABLED kept when
-                              ENABLE is cleared. BIST_START refused after an enable and before INIT_DONE.
-                              After a core reset, BIST on slice 3 while seven slices carry traffic
-                              (BIST_BUSY, refused while busy, BIST_DONE within 3,456 cycles, BIST_FAIL 0,
-                              INIT_DONE again, then traffic on slice 3). BIST_DONE clear after the next core
-                              reset. BIST on all slices at once, then traffic. In capture mode, the top ID
-                              read and BIST_FAIL set on every slice, because every memory is bypassed. A
-                              shift of 400 cycles and back, each change of ``scan_en`` showing one blank
-                              ``test_ph0`` cycle as a pause of ``fw_out`` of at least 14 edges, then
-                              functional mode and traffic.
+``+test=both_resets +seed=3`` The test protocol in shift mode (below), then both resets together for 40 ns, twice,
+                              from random traffic with a packet in flight; the packet never returns; a write in the
+                              first ring cycle after is lost; RESET_SEEN set; start-up and traffic again
+``+test=bist``                The test protocol in capture mode (below), then the register map (ID, read-only and
+                              unmapped addresses, RESET_SEEN writes, a node that does not exist), and on every
+                              slice the masks of INDEX_BASE, BUCKET_BITS above 20, PARITY_INJECT read back, a
+                              counter write, and WAS_ENABLED kept when ENABLE is cleared. BIST_START refused after
+                              an enable and before INIT_DONE. After a core reset, BIST on slice 3 while seven
+                              slices carry traffic (BIST_BUSY, refused while busy, BIST_DONE within 3,456 cycles,
+                              BIST_FAIL 0, INIT_DONE again, then traffic on slice 3). BIST_DONE clear after the
+                              next core reset. BIST on all slices at once, then traffic. In capture mode, the top
+                              ID read and BIST_FAIL set on every slice, because every memory is bypassed. A shift
+                              of 400 cycles and back, each change of ``scan_en`` showing one blank ``test_ph0``
+                              cycle as a pause of ``fw_out`` of at least 14 edges, then functional mode and
+                              traffic.
 ``+test=random +seed=11``     6,000 requests over 24 dense sets, three on each slice (up to six fingerprints
                               each, so lines are evicted, written back and read again), and 300 sparse
                               fingerprints, with random gaps, offers withdrawn or changed while not ready,
@@ -210,6 +217,30 @@ plusargs                      drives and checks
                               and all three are 0 at the end on every slice.
 ``+test=random +seed=12``     The same with another seed.
 ============================= =====================================================================================
+
+The handshake of a ring access lasts five ring cycles from the packet's
+arrival at its node to the fall of the synchronized acknowledge, so the reset
+sweep of ``core_reset`` covers it with one ring cycle to spare. In zero-delay
+simulation a packet whose result changes under the ring side's capture still
+returns with error 1, so the sweep finds such a fault only through the ring
+node's assertion that ``xing_rdata`` and ``xing_error`` do not change while the
+synchronized acknowledge is high. The sweep reaches the targets of slice 3 and
+the top, at one phase of ``ring_clk`` against ``clk`` for each seed.
+
+The ``bist`` and ``both_resets`` runs begin with the test protocol of the
+interface (Test modes), before their functional reset. ``test_mode`` is 1 from
+time 0, with ``scan_en`` 0 in ``bist`` (capture) and 1 in ``both_resets``
+(shift). ``test_clk`` runs at 2.5 ns, ``clk`` and ``ring_clk`` are held low
+and every functional input is idle. Both resets are low for 100 ns and then
+high for 2 us, in which each phase pulses 200 times. No phase pulses while
+``rst_n`` is low, so the slices are never reset there, and the run fails if an
+assertion of the RTL needs a functional reset. In capture mode ``fw_in`` is
+held at a constant that ``fw_out`` must carry at the end, which shows that
+``test_ph0`` pulsed. In shift mode nothing at the ports shows it, because in a
+netlist ``fw_out`` carries chain data. Then ``scan_en`` falls, both resets
+fall, the clocks start, ``test_mode`` falls 20 ns later and the run's own
+100 ns reset follows. RTL runs start from zeros, so the protocol finds only an
+assertion that fails from that state.
 
 Review findings
 ---------------
@@ -597,7 +628,7 @@ models. A manual build and run from the repository root::
 Status
 ------
 
-All twelve runs pass and together take 34 seconds of run time at the top and 37
+All twelve runs pass and together take 36 seconds of run time at the top and 31
 seconds in the slice configuration, both measured while other jobs loaded the
 machine. The Verilator build takes about six minutes. ``signoff run --only
 bench`` passes at both levels, with ``hit_rate_pct`` 100 and
@@ -620,7 +651,7 @@ cases on every slice, and the ring timing of the asynchronous core reset in
 ========== ================ ===================== ==============================
 level      all (bar 26)     control (bar 14)      survivors
 ========== ================ ===================== ==============================
-top        27 of 30         19 of 20              the first four below
+top        26 of 30         19 of 20              the first five below
 slice      29 of 30         19 of 20              the last two below
 ========== ================ ===================== ==============================
 
@@ -634,6 +665,9 @@ write-back arbiter order, slice 3         only the order of write-backs changes,
                                           so the mutant is equivalent (checked for all 32 values of B)
 phase 3 enable of the test clock          only the phase of column 3 stops, which clocks nothing in capture
                                           mode, and shift mode needs the scan chains of the netlist
+``stage1`` of the ring reset synchronizer slice 7's node leaves ring reset one ring edge early, while every node
+without reset, slice 7                    ahead of it is still in reset and sends nothing, and it holds no packet,
+                                          so no output changes (reasoned from the RTL, not proved)
 merge without the hit term, slice 0       a request cannot hit while an entry holds its fingerprint, because an
                                           entry's line is never in the cache
 fill arbiter order, slice                 only the order of waiting fills changes, which the interface leaves free
@@ -648,8 +682,8 @@ also checks the dedup and AXI4 ready and valid outputs and ``ring_out_valid``
 than starting low, so that the asynchronous resets act on registers that
 gate-level runs start at random.
 
-Coverage over all twelve runs is 100% of the RTL's lines (947) and 100% of its
-branches (481), with no exclusion. It counts a module's instances as one, so it
+Coverage over all twelve runs is 100% of the RTL's lines (955) and 100% of its
+branches (485), with no exclusion. It counts a module's instances as one, so it
 says nothing about each slice, which the mutants judge instead.
 
 The four-state simulation passes (``1 passed, 0 failed``) and fails as it

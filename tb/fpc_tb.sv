@@ -36,6 +36,10 @@ module fpc_tb;
 
   localparam realtime RESET_LENGTH = 40.0ns;
 
+  // a read's handshake lasts five ring cycles from its arrival at the node to
+  // the fall of the synchronized acknowledge, and the reset sweep one more
+  localparam realtime RESET_SWEEP_SPAN = 60.0ns;
+
   logic clk;
   logic rst_n;
   logic ring_clk;
@@ -325,6 +329,9 @@ module fpc_tb;
   always @(posedge ring_clk)
     ring_rise = $realtime;
 
+  // clk and ring_clk stay low while clocks_held is set
+  bit clocks_held;
+
   initial begin
     real period_ns;
     realtime high;
@@ -337,7 +344,7 @@ module fpc_tb;
     clk = 1'b0;
     #(low);
     forever begin
-      clk = 1'b1;
+      clk = !clocks_held;
       #(high);
       clk = 1'b0;
       #(low);
@@ -352,7 +359,7 @@ module fpc_tb;
     ring_clk = 1'b0;
     #(real'((start_seed * 3761) % 9000 + 500) * 1ps);
     forever begin
-      ring_clk = 1'b1;
+      ring_clk = !clocks_held;
       #5.0ns;
       ring_clk = 1'b0;
       #5.0ns;
@@ -2038,6 +2045,7 @@ module fpc_tb;
     bit [31:0] data;
     int id;
     int accepted_before;
+    int sweep_steps;
     bit [95:0] fp;
     watchdog_limit = 300.0us;
     choose_config(-1, 1'b0, 1);
@@ -2178,6 +2186,70 @@ module fpc_tb;
       end
     end
     settle("ENABLE under rst_n");
+
+    // rst_n after each clk edge of a read of a core register at slice 3 and
+    // at the top node, from the packet's arrival; the slice's register is
+    // written again before each read, because the reset clears it
+    sweep_steps = int'($ceil(RESET_SWEEP_SPAN / clk_period));
+    for (int pass = 0; pass < 2; pass++) begin
+      int node;
+      int position;
+      int addr;
+      int completed;
+      int refused;
+      bit [31:0] expected;
+      bit [63:0] raw;
+      node = pass == 0 ? 3 : TOP_NODE;
+      position = pass == 0 ? 7 : 0;
+      addr = pass == 0 ? INDEX_BASE_LO : TOP_ID;
+      expected = 32'h46504301;
+      completed = 0;
+      refused = 0;
+      for (int step = 0; step < sweep_steps; step++) begin
+        if (node != TOP_NODE) begin
+          raw = u_model.random(0);
+          expected = {raw[31:6], 6'd0};
+          ring_write(node, INDEX_BASE_LO, expected);
+        end
+        #1ns;
+        fork
+          u_ring.send(1'b0, node, addr, 32'd0);
+          begin
+            repeat (position + 2) @(posedge ring_clk);
+            repeat (step) @(posedge clk);
+            #(clk_period / 2);
+            rst_n = 1'b0;
+            #(RESET_LENGTH);
+            rst_n = 1'b1;
+          end
+        join
+        u_ring.collect(80, returned, done, error, data);
+        if (!returned || !done || (!error && data != expected))
+          fail($sformatf("read of node %0d with rst_n %0d clk cycles after its arrival: returned %0d done %0d error %0d data %08x, expected %08x",
+                         node, step, returned, done, error, data, expected));
+        if (error)
+          refused++;
+        else
+          completed++;
+
+        // the next read of the top node must find its core out of reset
+        if (node == TOP_NODE)
+          wait_ring_cycles(4);
+      end
+      note($sformatf("node %0d: rst_n over %0d clk cycles of a read, %0d reads completed and %0d failed", node,
+                     sweep_steps, completed, refused));
+      if (completed == 0 || refused == 0)
+        fail($sformatf("node %0d: the sweep missed the handshake, %0d reads completed and %0d failed", node, completed,
+                       refused));
+    end
+    forget_cache();
+    start_up(8'h08);
+    for (int n = 0; n < 60; n++)
+      if (u_model.chance(0, 40))
+        void'(insert(pool_line(3), new_address()));
+      else
+        void'(lookup(pool_line(3)));
+    settle("slice 3 after the reset sweep");
   endtask
 
   task automatic run_ring_reset();
@@ -2528,7 +2600,36 @@ module fpc_tb;
     end
   endtask
 
+  // the test protocol from power-up, where the slices' flops are never reset
+  // because no phase pulses while rst_n is low; the flash bus input is held
+  // at a constant that, in capture mode, the top must pass on test_ph0
+  localparam bit [271:0] FW_HELD = {17{16'hc35a}};
+
+  task automatic run_test_protocol(input bit shift);
+    fw_in = FW_HELD;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #100ns;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #2us;
+    if (!shift && fw_out !== FW_HELD)
+      fail($sformatf("test protocol in capture mode: fw_out %068x, fw_in held at %068x", fw_out, FW_HELD));
+    note($sformatf("test protocol in %0s mode for 2 us", shift ? "shift" : "capture"));
+
+    // chains_shifted is set again while scan_en and test_mode are both high,
+    // so scan_en falls before the resets that clear it
+    scan_en = 1'b0;
+    #1ns;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clocks_held = 1'b0;
+    #20ns;
+    test_mode = 1'b0;
+  endtask
+
   initial begin
+    bit protocol;
     clk = 1'b0;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -2557,10 +2658,20 @@ module fpc_tb;
     u_model.seed_all(seed);
     u_model.model.test = test;
 
+    // the bist run begins with the test protocol in capture mode and
+    // both_resets with it in shift mode
+    protocol = test == "bist" || test == "both_resets";
+    clocks_held = protocol;
+    test_mode = protocol;
+    scan_en = test == "both_resets";
+    chains_shifted = scan_en;
+
     // Both resets fall 10 ps in, before the first edge of any clock. A reset
     // that is low from time 0 has no edge, so registers that start at random
     // would be reset only by the first clock edge, which already samples them.
     #10ps;
+    if (protocol)
+      run_test_protocol(scan_en);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #100ns;

@@ -71,7 +71,7 @@ record gives its commit.
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
 | scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 400 of 400 sampled test-path faults detected (R08: 4,366 of 4,368 in full) | R29, R25, R08 |
 | BIST on netlists | passes, and reports a memory fault | the slice's BIST reports a stuck cell in a way SRAM, the LRU and the waiting list, and passes without one (R29, R25); through the ring on the top's netlist it passed on R08 | R29, R08 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 and 19 (default draws), slice 29 and 19 | bench commit d23102a, R25 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19 (default draws), slice 29 and 19 | bench commit d23102a, R25 |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 
 ## Layout of the repository
