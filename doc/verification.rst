@@ -173,11 +173,11 @@ plusargs                      drives and checks
                               an inverted address bit inserted into each of the four ways. PARITY_INJECT on a fill, and on a dirty
                               way replaced by the next insert.
 ``+test=core_reset +seed=1``  ``rst_n`` for 40 ns in random traffic. A request offered from the first cycle after
-                              it and a RESET_SEEN read in the first ring cycle, which must return done 1 and, with
-                              error 0, read 1 (error 1 is also accepted, which the interface does not allow).
-                              RESET_SEEN set on all nodes, and the configuration of every slice read back as reset.
-                              Nothing is accepted before the top is enabled. A 300 ns reset during which RESET_SEEN
-                              reads 1 and cannot be cleared and core registers refuse. ``rst_n`` 2 to 7 ring cycles
+                              it and a RESET_SEEN read in the first ring cycle, which must return done 1, error 0
+                              and the value 1. RESET_SEEN set on all nodes, and the configuration of every slice
+                              read back as reset. Nothing is accepted before the top is enabled. A 300 ns reset
+                              during which a RESET_SEEN read returns 1 and a write of 1 has no effect, both with
+                              done 1 and error 0, and core registers refuse. ``rst_n`` 2 to 7 ring cycles
                               after a write of CTRL.ENABLE to each slice, and 0 to 2 after one to the top. The
                               write returns done 1 with either error, since the core may have acknowledged it
                               before the reset, and the node stays disabled (CTRL 0, and for a slice WAS_ENABLED 0
@@ -197,7 +197,8 @@ plusargs                      drives and checks
                               ring cycle works; configuration, enables and counters kept
 ``+test=both_resets +seed=3`` The test protocol in shift mode (below), then both resets together for 40 ns, twice,
                               from random traffic with a packet in flight; the packet never returns; a write in the
-                              first ring cycle after is lost; RESET_SEEN set; start-up and traffic again
+                              first ring cycle after is lost; a RESET_SEEN read in the third ring cycle returns
+                              done 1, error 0 and the value 1; RESET_SEEN set; start-up and traffic again
 ``+test=bist``                The test protocol in capture mode (below), then the register map (ID, read-only and
                               unmapped addresses, RESET_SEEN writes, a node that does not exist), and on every
                               slice the masks of INDEX_BASE, BUCKET_BITS above 20, PARITY_INJECT read back, a

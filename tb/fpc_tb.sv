@@ -2069,7 +2069,7 @@ module fpc_tb;
     id = lookup(fp);
     accepted_before = u_req.accepted_count;
     u_ring.transact(1'b0, TOP_NODE, RESET_SEEN, 32'd0, returned, done, error, data);
-    if (!returned || !done || (!error && !data[0]))
+    if (!returned || !done || error || data != 32'h1)
       fail($sformatf("RESET_SEEN read in the first ring cycle after rst_n: returned %0d done %0d error %0d data %08x",
                      returned, done, error, data));
     expect_reset_seen("RESET_SEEN after rst_n");
@@ -2098,10 +2098,12 @@ module fpc_tb;
     u_req.clear_pending();
     wait_ring_cycles(2);
     u_ring.transact(1'b0, TOP_NODE, RESET_SEEN, 32'd0, returned, done, error, data);
-    if (!returned || !done || error || !data[0])
+    if (!returned || !done || error || data != 32'h1)
       fail($sformatf("RESET_SEEN read during rst_n: returned %0d done %0d error %0d data %08x", returned, done,
                      error, data));
     u_ring.transact(1'b1, TOP_NODE, RESET_SEEN, 32'd1, returned, done, error, data);
+    if (!returned || !done || error)
+      fail($sformatf("RESET_SEEN write during rst_n: returned %0d done %0d error %0d", returned, done, error));
     ring_expect(TOP_NODE, RESET_SEEN, 32'h1, 32'h1, "RESET_SEEN cleared during rst_n");
     u_ring.expect_refused(1'b0, 2, STATUS, 32'd0, "slice read during rst_n");
     u_ring.expect_refused(1'b1, TOP_NODE, CTRL, 32'd1, "top write during rst_n");
@@ -2354,7 +2356,7 @@ module fpc_tb;
       ring_rst_n = 1'b1;
       u_ring.send(1'b1, TOP_NODE, CTRL, 32'd1);
       u_ring.transact(1'b0, TOP_NODE, RESET_SEEN, 32'd0, returned, done, error, data);
-      if (!returned || !done || (!error && !data[0]))
+      if (!returned || !done || error || data != 32'h1)
         fail($sformatf("RESET_SEEN read in the third ring cycle after both resets: returned %0d done %0d error %0d data %08x",
                        returned, done, error, data));
       ring_expect(TOP_NODE, CTRL, 32'h1, 32'h0, "top CTRL written in the first ring cycle after both resets");
