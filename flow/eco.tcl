@@ -838,6 +838,17 @@ proc trim_way_leads {} {
         [$clock_buffer findITerm A] connect $upper
         lappend ::edited [$feed getName] [$upper getName]
         step "  $name: clock buffer fed from [$upper getName]"
+
+        # After a second buffer the way's clock buffer is that one, and its
+        # feed is the first, which then drove nothing: its one-pin net
+        # stopped detailed routing (DRT-0222, R31), so a feed left without a
+        # load is taken out.
+        if {[llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
+          set unused [$feed_driver getInst]
+          step "  $name: [$unused getName] drives nothing now and is taken out"
+          odb::dbInst_destroy $unused
+          odb::dbNet_destroy $feed
+        }
         incr edits
       }
     }
