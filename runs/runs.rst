@@ -107,6 +107,11 @@ R30   fpc_slice    23ca588  area trials on R25's +45.3     0        +10.1       
                             placement to global
                             routes (global
                             routes, T1)
+R31   fpc_slice    7962532  from synthesis after -12.2     -12.2    +1.3        none       0     10,284
+                            the ring target's
+                            change, routed; ECO
+                            stopped in its route
+                            session (extracted)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -173,3 +178,6 @@ R28 ran from synthesis to routing on commit 5c2f66a and its ECO on
 7aac493's scripts, in a clone on four threads; its slacks are sign-off's
 over every mode, from a run without DRC, LVS, IR and the bench, and its
 DRC column counts the violations that the ECO's last detailed routing left.
+R31 ran from synthesis to routing on commit 7962532 in a clone on four
+threads; its slacks are the ECO's first extraction of the routed slice,
+before any ECO edit, in the functional mode.

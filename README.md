@@ -16,27 +16,25 @@ The slice after its ECO (run R25, which R29 differs from in three cells'
 thresholds): way SRAMs and register files in blue, flops orange, other
 cells grey.
 
-**Status: the slice is signed off; the top is not.** R29, the slice of
-record, is R25 (built from synthesis with the committed flow) with its ECO
-made again by the leads session's wider search, which turned three clock
-buffers' thresholds and put every way SRAM 40.4 to 45.8 ps ahead of the
-flops. It ends with `SIGNOFF PASS fpc_slice` in every mode and corner:
-setup +20.5 ps, hold +6.3 ps, port-register skew 42.9 ps, DRC, LVS, IR,
-bench, coverage, mutants and gate-level runs passing, its row recorded in
-`runs/signoff.csv`. One of the project's own figures stays open on it: the
-utilization, 57.8% against 57%, after six trials (R26, R30). The top's
-last signed-off layout, R23 on R21's slice views, passed DRC, LVS, IR,
-port skew and every timing check but one setup endpoint, with ten register
-clock pins over the 60 ps slew limit. R28, the top built from synthesis on
-R25's views with every fix that R23 asked for (the flash bus's registers
-beside their ports, the tree's clock-gate split, gate drivers and ring_clk
-column move, the kit's transition limit on the slice pins), passed every
-timing, clock and electrical check of a sign-off run without DRC, LVS, IR
-and the bench: setup +7.3 ps, hold +7.4 ps, clock-pin slew 36.6 ps. Its
-ECO's last detailed routing left 113 violations on scan-enable nets, which
-the kit's deck has not judged. The top is being built again on R29's views
-(build/t12_top), since they differ from R25's by a few hundredths of a
-picosecond.
+**Status: neither level is signed off on the current RTL.** The ring
+target's result lost its reset at commit 9c3a97d, so that an acknowledged
+ring read stays stable for the ring side through a core reset, and the
+core's assertions are checked only outside the test modes. The netlist of
+both levels changed, and both are being built again. R31, the slice from
+synthesis on the new RTL, routed with no violation, but its ECO's detailed
+routing stopped on a clock buffer that the leads session had left driving
+nothing (DRT-0222); commit 7113b09 takes such a buffer out, and the ECO has
+not yet been run through on it. The figures in the table below are of the
+last layouts, which are of the RTL before the change: R29, the slice, ended
+with `SIGNOFF PASS fpc_slice` in every mode and corner (setup +20.5 ps,
+hold +6.3 ps, DRC, LVS, IR, bench, coverage, mutants and gate-level runs
+passing, its row in `runs/signoff.csv`), with one of the project's own
+figures open, the utilization at 57.8% against 57%. R28, the top on R25's
+views, passed every timing, clock and electrical check of a sign-off run
+without DRC, LVS, IR and the bench (setup +7.3 ps, hold +7.4 ps, clock-pin
+slew 36.6 ps), left 113 routing violations on scan-enable nets after its
+ECO, and missed flat hold in the test modes by 12.0 ps before the ring_clk
+column fix. The bench, coverage and mutant figures are of the current RTL.
 The open items are in `signoff/pending` and below. The RTL was frozen at
 commit f00bf86; the changes since, each with its reason, are listed in the
 specification (RTL freeze). Every figure below names its run, and each run
@@ -48,8 +46,8 @@ record gives its commit.
 |---|---|---|---|
 | lookup-hit rate | 100% of cycles | 100% (`hit_rate_pct`) | bench `+test=workload` |
 | uncontended hit latency | at most 10 cycles | 8 cycles | bench `+test=workload`, `+test=hits` |
-| slice cells (synthesis) | 48,000 bar, 24,000 estimate | 34,282 | R25 |
-| top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 27,162 | R07 |
+| slice cells (synthesis) | 48,000 bar, 24,000 estimate | 34,438 (R25 34,282) | R31 |
+| top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 26,908 (R07 27,162) | R31 |
 | miss-status entries | 12 to 20 | 12 | R01 |
 | slice setup, slow corner, sign-off | 0 | +20.5 ps (R22 -87.4 ps on 1 endpoint) | R29, R25 |
 | slice hold, every mode and corner, sign-off | 0 | +6.3 ps (R22 -3.6 ps on 1) | R29, R25 |
@@ -71,7 +69,7 @@ record gives its commit.
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
 | scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 400 of 400 sampled test-path faults detected (R08: 4,366 of 4,368 in full) | R29, R25, R08 |
 | BIST on netlists | passes, and reports a memory fault | the slice's BIST reports a stuck cell in a way SRAM, the LRU and the waiting list, and passes without one (R29, R25); through the ring on the top's netlist it passed on R08 | R29, R08 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19 (default draws), slice 29 and 19 | bench commit d23102a, R25 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19 (default draws), slice 29 and 19 | bench commit 3687589 |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 
 ## Layout of the repository
@@ -123,17 +121,23 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* The top on R29's views (build/t12_top), from placement: its ECO,
-  sign-off with the bench and `--record`, flat timing, the figures and the
-  netlist simulations. R28, the same flow on R25's views, shows what it
-  meets before then.
+* The slice on the current RTL: `make slice-gds slice-abstract
+  slice-logic_netlist` (the ECO again with commit 7113b09's leads
+  session), then `make signoff-slice` with `--record`, its figures and its
+  netlist runs (R31 stopped in the ECO's routing).
+* The top on that slice's views, from placement: its ECO, sign-off with the
+  bench and `--record`, flat timing, the figures and the netlist
+  simulations. R28, the same flow on R25's views and the RTL before the
+  ring target's change, shows what it met.
 * The slice's utilization (57.8% against 57%). Six trials did not take
   back the 159 um2 without losing setup or hold (R26, R30); the best, BUFx8
   and BUFx4 in the gated subtrees, would take back about 89 um2.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
-* Six mutants survive the default draws, each on behaviour that the
-  interface leaves free or that cannot occur (verification document).
+* Seven mutants survive the default draws, five at the top and two at the
+  slice, each on behaviour that the interface leaves free or that cannot
+  occur, one of them by a reading of the RTL that no proof has checked
+  (verification document). The top's draw is caught at 26 of 30, its bar.
 * The release (hand-off views committed under `views/`, `[[rebuilt]]`
   entries, `signoff run --release`) waits for the closure runs.
