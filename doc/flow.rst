@@ -654,7 +654,8 @@ repair and routing (R13: 45.7 to 67.6 ps on the flow's extraction). Each
 way's clock buffer first takes the size that suits best. A way still late
 then takes the buffer's feed from one level higher up the tree, and a way
 still early gets a second buffer at its clock pin, which stays only where
-it brings the way nearer. Buffers weaker than BUFx4f are left out, since a
+it brings the way nearer. When a way with a second buffer is later fed from
+higher up, its first buffer is left without a load and is taken out. Buffers weaker than BUFx4f are left out, since a
 BUFx2 on the SRAM's clock pin gave 88 ps of delay and 156 ps of slew. The
 ways are judged again after each pass, up to three.
 
