@@ -1,5 +1,5 @@
 R05: the top on the slice's early views, stopped in repair after the tree
-========================================================================
+=========================================================================
 
 The top of commit 3dad281 was built by ``make -f flow/stages.mk LEVEL=fpc_top
 route`` on the slice's views after its clock tree (``build/fpc_slice/early``,
