@@ -52,9 +52,15 @@ the original buffer, which was left driving nothing. A retry that routed
 the net globally again found nothing to route and stopped at the same pin.
 
 Commit 7113b09 takes a feed buffer out with its net when the move leaves
-it without a load. The ECO was started again from its first session on
-that commit; it did not reach its route session before this record was
-written, so the fix is not yet seen through routing.
+it without a load. The ECO, started again from its first session on that
+commit, repeated the first run's figures up to that move, then took the
+buffer out in its second repair on global routes::
+
+   eco   442 s:   g_way[0].u_way_ram.u_macro: g_way_0__u_way_ram_u_macro_clock_buffer drives nothing now and is taken out
+
+and its route session read 422,438 guides and started detailed routing
+with no stop. It was still routing when this record was written, so its
+end, the sessions after it and the views are not known.
 
 The routed slice before its ECO is drawn in ``runs/img/slice_r31_route.png``.
 

@@ -23,8 +23,8 @@ core's assertions are checked only outside the test modes. The netlist of
 both levels changed, and both are being built again. R31, the slice from
 synthesis on the new RTL, routed with no violation, but its ECO's detailed
 routing stopped on a clock buffer that the leads session had left driving
-nothing (DRT-0222); commit 7113b09 takes such a buffer out, and the ECO has
-not yet been run through on it. The figures in the table below are of the
+nothing (DRT-0222). Commit 7113b09 takes such a buffer out; with it the
+ECO's detailed routing started, but the ECO has not yet been run through. The figures in the table below are of the
 last layouts, which are of the RTL before the change: R29, the slice, ended
 with `SIGNOFF PASS fpc_slice` in every mode and corner (setup +20.5 ps,
 hold +6.3 ps, DRC, LVS, IR, bench, coverage, mutants and gate-level runs
