@@ -1333,6 +1333,39 @@ if {$::env(ECO_MODE) eq "extract"} {
   legalize
   read_touched_estimates
   report_slacks "slew repaired, edits on placement estimates"
+
+  # Detailed routing can still cost a path its margin from the global
+  # routes: on R31 the repair there left +2.0 ps, and the route took it to
+  # -15.2 ps through an OAI21x1 whose net had grown to 24 fF, of which the
+  # slew repair above won back 11 ps. Where setup fails on the extraction,
+  # which sign-off's matched on R29, it is repaired here with the margin of
+  # the repair on global routes.
+  if {[sta::worst_slack_cmd max] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
+    legalize
+    read_touched_estimates
+    report_slacks "setup repaired, edits on placement estimates"
+  }
+
+  # The route can also move the mean flop's clock. On R31 it took way 1 from
+  # 42.6 to 57.6 ps ahead, where its buffer's threshold variants gave 34.7
+  # ps or more than 57.6, so a way outside its window takes the buffer size
+  # that suits it here, judged on the extracted wires, and the last session
+  # sets the thresholds again.
+  if {[info exists ::env(ECO_LEAD_MACRO)]} {
+    set outside 0
+    foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
+      set lead [way_lead $way]
+      if {$lead < $::env(ECO_LEAD_MIN_PS) || $lead > $::env(ECO_LEAD_MAX_PS)} {
+        incr outside
+      }
+    }
+    if {$outside} {
+      trim_way_leads
+      report_slacks "way leads set again"
+    }
+  }
+
   if {[worst_hold_all_modes] < 0} {
     free_test_ports 1
     mend_hold
