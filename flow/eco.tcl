@@ -1339,9 +1339,10 @@ if {$::env(ECO_MODE) eq "extract"} {
   # -15.2 ps through an OAI21x1 whose net had grown to 24 fF, of which the
   # slew repair above won back 11 ps. Where setup fails on the extraction,
   # which sign-off's matched on R29, it is repaired here with the margin of
-  # the repair on global routes.
+  # the repair on global routes. A pin swap here stopped the session with
+  # signal 11 in the global router's callback (R31), so pins are not swapped.
   if {[sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
+    repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
     legalize
     read_touched_estimates
     report_slacks "setup repaired, edits on placement estimates"
