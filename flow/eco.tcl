@@ -1339,13 +1339,14 @@ if {$::env(ECO_MODE) eq "extract"} {
   # -15.2 ps through an OAI21x1 whose net had grown to 24 fF, of which the
   # slew repair above won back 11 ps. Where setup fails on the extraction,
   # which sign-off's matched on R29, it is repaired here with the margin of
-  # the repair on global routes. The estimates are read back as SPEF, after
-  # which the resizer buffered on global routes that this session does not
-  # have and stopped with signal 11 (R31), so placement is set as the
-  # source again. A pin swap stopped it the same way and is left out.
+  # the repair on global routes. On R31's routed slice the resizer's pin
+  # swaps and its rebuffering both stopped the session with signal 11 in the
+  # global router, which has no routes in this session, so the repair sizes,
+  # swaps thresholds and clones only.
   if {[sta::worst_slack_cmd max] < 0} {
     est::set_parasitics_src placement
-    repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal -skip_pin_swap
+    repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal \
+      -skip_pin_swap -skip_buffering
     legalize
     read_touched_estimates
     report_slacks "setup repaired, edits on placement estimates"
