@@ -1320,33 +1320,19 @@ if {$::env(ECO_MODE) eq "extract"} {
   record_layout
   set edited {}
   set routed_terms [dict create]
-  if {[move_hold_cells]} {
-    legalize
-    read_touched_estimates
-    report_slacks "hold cells moved, edits on placement estimates"
-  }
-  split_slew_nets
-  legalize
-  read_touched_estimates
-  est::set_parasitics_src placement
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
-  legalize
-  read_touched_estimates
-  report_slacks "slew repaired, edits on placement estimates"
 
   # Detailed routing can still cost a path its margin from the global
   # routes: on R31 the repair there left +2.0 ps, and the route took it to
-  # -15.2 ps through an OAI21x1 whose net had grown to 24 fF, of which the
-  # slew repair above won back 11 ps. Where setup fails on the extraction,
-  # which sign-off's matched on R29, it is repaired here with the margin of
-  # the repair on global routes. On R31's routed slice the resizer's pin
-  # swaps and its rebuffering both stopped the session with signal 11 in the
-  # global router, which has no routes in this session, so the repair sizes,
-  # swaps thresholds and clones only.
+  # -15.2 ps through an OAI21x1 whose net had grown to 24 fF. Where setup
+  # fails on the extraction, which sign-off's matched on R29, it is repaired
+  # here with the margin of the repair on global routes. Run after the slew
+  # repair on R31's routed slice, a pin swap, a rebuffering and a resize
+  # each stopped the session with signal 11 in the global router's
+  # callback, so this repair comes first and sizes and swaps thresholds only.
   if {[sta::worst_slack_cmd max] < 0} {
     est::set_parasitics_src placement
     repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal \
-      -skip_pin_swap -skip_buffering
+      -skip_pin_swap -skip_buffering -skip_gate_cloning
     legalize
     read_touched_estimates
     report_slacks "setup repaired, edits on placement estimates"
@@ -1370,6 +1356,20 @@ if {$::env(ECO_MODE) eq "extract"} {
       report_slacks "way leads set again"
     }
   }
+
+  if {[move_hold_cells]} {
+    legalize
+    read_touched_estimates
+    report_slacks "hold cells moved, edits on placement estimates"
+  }
+  split_slew_nets
+  legalize
+  read_touched_estimates
+  est::set_parasitics_src placement
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_SLEW_MARGIN_PCT)
+  legalize
+  read_touched_estimates
+  report_slacks "slew repaired, edits on placement estimates"
 
   if {[worst_hold_all_modes] < 0} {
     free_test_ports 1
