@@ -794,6 +794,75 @@ proc set_group_thresholds {upper ways} {
   return $swapped
 }
 
+# Detailed routing can still cost a path its margin from the global
+# routes: on R31 the repair there left +2.0 ps, and the route took it to
+# -15.2 ps through an OAI21x1 whose net had grown to 24 fF. The resizer on
+# the routed layout stopped with signal 11 or EST-0104 in each of its moves,
+# so the last session speeds up failing paths by threshold voltage, which
+# moves no wire: the worst path's cell whose faster variant gains most,
+# with hold met over every mode, takes it, until setup has its margin.
+proc faster_variants {cell} {
+  regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [[$cell getMaster] getName] -> size vt
+  set variants {}
+  foreach faster [lrange {R L SL} [expr {[lsearch {R L SL} $vt] + 1}] end] {
+    set master ${size}_ASAP7_75t_$faster
+    set usable [expr {[[ord::get_db] findMaster $master] ne "NULL"}]
+    foreach pattern $::env(SYNTH_DONT_USE) {
+      if {[string match $pattern $master]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      lappend variants $master
+    }
+  }
+  return $variants
+}
+
+proc speed_failing_paths {margin limit} {
+  set swaps 0
+  while {$swaps < $limit && [sta::worst_slack_cmd max] < $margin} {
+    set before [sta::worst_slack_cmd max]
+    set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set candidates {}
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver] || [$pin is_top_level_port] || [$pin is_hierarchical]} {
+        continue
+      }
+      set cell [sta::sta_to_db_inst [$pin instance]]
+      set master [[$cell getMaster] getName]
+      foreach variant [faster_variants $cell] {
+        set_master $cell $variant
+        set setup [sta::worst_slack_cmd max]
+        if {$setup > $before} {
+          lappend candidates [list $setup $cell $variant $master]
+        }
+        set_master $cell $master
+      }
+    }
+
+    # hold over every mode is timed for the best candidates only, since
+    # freeing the test ports times the whole block again
+    set best {}
+    foreach candidate [lsort -decreasing -real -index 0 $candidates] {
+      lassign $candidate setup cell variant master
+      set_master $cell $variant
+      if {[worst_hold_all_modes] >= 0} {
+        set best $candidate
+        break
+      }
+      set_master $cell $master
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best setup cell variant master
+    incr swaps
+    step [format "%s %s to %s, setup %.1f ps" [$cell getName] $master $variant [expr {$setup * 1e12}]]
+  }
+  return $swaps
+}
+
 proc report_way_leads {} {
   if {[info exists ::env(ECO_LEAD_MACRO)]} {
     foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
@@ -1321,28 +1390,13 @@ if {$::env(ECO_MODE) eq "extract"} {
   set edited {}
   set routed_terms [dict create]
 
-  # Detailed routing can still cost a path its margin from the global
-  # routes: on R31 the repair there left +2.0 ps, and the route took it to
-  # -15.2 ps through an OAI21x1 whose net had grown to 24 fF. Where setup
-  # fails on the extraction, which sign-off's matched on R29, it is repaired
-  # here with the margin of the repair on global routes. Run after the slew
-  # repair on R31's routed slice, a pin swap, a rebuffering and a resize
-  # each stopped the session with signal 11 in the global router's
-  # callback, so this repair comes first and sizes and swaps thresholds only.
-  if {[sta::worst_slack_cmd max] < 0} {
-    est::set_parasitics_src placement
-    repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal \
-      -skip_pin_swap -skip_buffering -skip_gate_cloning
-    legalize
-    read_touched_estimates
-    report_slacks "setup repaired, edits on placement estimates"
-  }
-
-  # The route can also move the mean flop's clock. On R31 it took way 1 from
-  # 42.6 to 57.6 ps ahead, where its buffer's threshold variants gave 34.7
-  # ps or more than 57.6, so a way outside its window takes the buffer size
-  # that suits it here, judged on the extracted wires, and the last session
-  # sets the thresholds again.
+  # The route can move the mean flop's clock. On R31 it took way 1 from 42.6
+  # to 57.6 ps ahead, where its buffer's threshold variants gave 34.7 ps or
+  # more than 57.6, so a way outside its window takes the buffer size that
+  # suits it here, judged on the extracted wires, and the last session sets
+  # the thresholds again. This comes ahead of the slew repair, after which a
+  # resize stopped the session with signal 11 in the global router's
+  # callback (R31).
   if {[info exists ::env(ECO_LEAD_MACRO)]} {
     set outside 0
     foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
@@ -1416,6 +1470,8 @@ if {$::env(ECO_MODE) eq "extract"} {
       [expr {$feed eq "NULL" ? "a shared feed" : [[$feed getMaster] getName]}]]
   }
   report_slacks "way clock buffers' thresholds set: $swapped"
+  set speeds [speed_failing_paths [expr {$::env(ECO_ROUTE_SETUP_MARGIN_PS) * 1e-12}] 40]
+  report_slacks "failing paths' thresholds set: $speeds"
   remove_fillers
   write_routed
 } elseif {$::env(ECO_MODE) eq "ring_columns"} {
