@@ -720,6 +720,15 @@ only the nets it touched, with the scan-enable nets. On a copy of R22's
 layout it moved one cell and touched 11 nets, and sign-off then read setup
 +15.1 ps and hold +3.2 ps (R24).
 
+The detailed route can also move the mean flop's clock. On R31 it took way
+1 from 42.6 to 57.6 ps ahead, where its buffer, whose feed is shared, gave
+34.7 ps as RVT and 57.6 ps or more as LVT and SLVT. Ahead of its slew
+repair the session therefore sets a way outside its window again as the
+repair on global routes does, with buffer sizes judged on the extracted
+wires and a second buffer where no size reaches the window. On R31 this
+brought the four ways from 34.5 to 57.6 ps to 44.9 to 48.3 ps before the
+route of the touched nets.
+
 The last two extract the routed layout and set the way leads once more.
 The detailed routes moved two ways of R17b 13 to 14 ps outside their
 window (59.0 and 59.8 ps), since a clock net that the global route's
@@ -741,6 +750,16 @@ way feeds, and keeps the set nearest 45 ps for each group of ways. On a
 copy of R25's layout this turned the shared buffer from SLVT to LVT and the
 two way buffers from RVT to LVT, which put ways 2 and 3 at 45.3 and 45.0
 ps with setup and hold unchanged in every mode and corner (R29).
+
+Setup that the last routes take below zero is won back in the same
+session by threshold voltage alone, since the resizer on the routed layout
+stopped with signal 11 or EST-0104 in each of its moves (R31). The worst
+path's cell whose faster variant gains the most setup, with hold met over
+every mode, takes that variant, until setup has
+``ECO_ROUTE_SETUP_MARGIN_PS`` or no cell gains. On R31 the route had taken
+a path through an OAI21x1 on a 23.7 fF net from +2.0 to -15.2 ps, and after
+the slew repair one swap (a BUFx8 from RVT to LVT) took setup from -3.8 to
++16.3 ps, with hold at +4.1 ps.
 
 ECO on the routed top
 ~~~~~~~~~~~~~~~~~~~~~

@@ -107,11 +107,14 @@ R30   fpc_slice    23ca588  area trials on R25's +45.3     0        +10.1       
                             placement to global
                             routes (global
                             routes, T1)
-R31   fpc_slice    7962532  from synthesis after -12.2     -12.2    +1.3        none       0     10,284
-                            the ring target's
-                            change, routed; ECO
-                            stopped in its route
-                            session (extracted)
+R31   fpc_slice    7962532  from synthesis after +16.3     0        +4.1        none       0     10,284
+                   (ECO     the ring target's
+                   36bd82d) change, ECO, sign-off
+                            (extracted)
+R32   fpc_top      ca178d0  trial on R31's views  +3.9      n/a      +3.3        none       0     4,322
+                            before its ECO,
+                            routed, ECO
+                            (extracted)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -179,5 +182,8 @@ R28 ran from synthesis to routing on commit 5c2f66a and its ECO on
 over every mode, from a run without DRC, LVS, IR and the bench, and its
 DRC column counts the violations that the ECO's last detailed routing left.
 R31 ran from synthesis to routing on commit 7962532 in a clone on four
-threads; its slacks are the ECO's first extraction of the routed slice,
-before any ECO edit, in the functional mode.
+threads, and its ECO on 7113b09 up to the route session and on 36bd82d from
+there; its slacks are sign-off's over every mode. R32 ran from the floorplan
+to its ECO on commit ca178d0 in a clone with its own build folder, routing
+and the ECO on six threads; its slacks are the ECO's last extraction in the
+functional mode.
