@@ -137,6 +137,8 @@ FIGURES_OUT=build/figures_r31``)::
    ok   hold_buffer_share all modes: 2743 buffers, 279.6 um2, 5.05%, limit under 8%
    FAIL utilization 57.9%, target 54% within 3 points
    ok   g_way\[1\].u_way_ram.u_macro clocked +42.3 ps ahead of the mean flop, 40 to 50 ps wanted
+   ok   VDD drop 3.05 mV, 0.436%, limit 0.6%
+   ok   VSS drop 2.40 mV, 0.343%, limit 0.6%
 
 Run first without the SPEF, the script timed the clocks on its own
 estimates and put the ways at 50.2, 27.1, 39.5 and 48.5 ps; those figures
@@ -148,7 +150,6 @@ every memory fault and passed without one.
 Not run
 -------
 
-The rest of the figures script (skew and IR in shift) was still running
-when this record was written, and ``make netlist-capture-coverage`` was not
-run. The top is being built on R31's views (R32 is a trial on the views
+``make netlist-capture-coverage`` and the slice's port-register skew and
+slew figures beyond sign-off's own checks were not run. The top is being built on R31's views (R32 is a trial on the views
 before the ECO).

@@ -63,7 +63,7 @@ commit.
 | slices' flops against the top's mean flop, slow corner | within 10 ps | every slice within 2.6 ps (R20: columns 0 and 1 +20.4 to +30.3 ps) | R28 |
 | data-pin slew | 320 ps | slice 315.4 ps (R29; R31 passes sign-off's check); top passes with the limit on every pin, the slices' input pins included (R27: 824 slice input pins over, up to 770.0 ps) | R29, R31, R28 |
 | hold buffers, all modes together | under 8% of cell area | slice 5.05%; top 6.87% (R11 9.64%) | R31, R28 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice 0.487% at a tree buffer, 0.311% (VDD) and 0.294% (VSS) in shift; top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views (R23), 0.543% and 0.550% in shift (R28) | R29, R23, R28 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice passes sign-off's IR check (R31; R29 0.487% at a tree buffer), 0.436% (VDD) and 0.343% (VSS) in shift (R31); top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views (R23), 0.543% and 0.550% in shift (R28) | R31, R29, R23, R28 |
 | SLVT share | at most 32% of cells | slice 12.9%, top 4.1% | R31, R28 |
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.9% routed, 1.589 | R31, R25 |
 | top channels | at most 12 um | 4.32 um | R03 |
