@@ -98,8 +98,10 @@ script in the same folder, from its pre-route database; the sessions
 before it are unchanged, and the route repeated the first run's figures
 (39,971 nets, setup -15.2 ps, hold +0.8 ps). The repair on the routed
 layout sized the four way buffers, left ways 1 and 2 at 54.6 and 52.9 ps
-after its first pass and brought all four to 44.9 to 48.3 ps after its
-second, then repaired slew (setup -4.4 ps, 9 cells, 17 nets), and the
+after its first pass, put a buffer more at the clock pins of those two
+(``g_way_1__u_way_ram_u_macro_clock_delay`` and
+``g_way_2__u_way_ram_u_macro_clock_delay_next``) and brought all four to
+44.9 to 48.3 ps after its second, then repaired slew (setup -4.4 ps, 9 cells, 17 nets), and the
 route of those nets ended with no violation. The leads session then read::
 
    eco    94 s: routed layout after the ECO, extracted parasitics
