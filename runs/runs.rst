@@ -115,6 +115,10 @@ R32   fpc_top      ca178d0  trial on R31's views  +3.9      n/a      +3.3       
                             before its ECO,
                             routed, ECO
                             (extracted)
+R33   fpc_top      7962532  on R31's views,       +10.0     0        +4.8        none       187   4,322
+                   (36bd82d routed, ECO, first
+                   and      sign-off stopped
+                   d49de09) (extracted)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -187,3 +191,8 @@ there; its slacks are sign-off's over every mode. R32 ran from the floorplan
 to its ECO on commit ca178d0 in a clone with its own build folder, routing
 and the ECO on six threads; its slacks are the ECO's last extraction in the
 functional mode.
+R33 was synthesized on commit 7962532, ran from the floorplan to routing
+on 36bd82d in a clone and its ECO on d49de09, whose flow files are
+36bd82d's; its slacks are sign-off's over every mode from the timing
+files of its second sign-off run, and its DRC column counts the
+violations that the ECO's last detailed routing left.

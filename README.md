@@ -19,27 +19,26 @@ flops orange, other cells grey.
 target's result lost its reset at commit 9c3a97d, so that an acknowledged
 ring read stays stable for the ring side through a core reset, and the
 core's assertions are checked only outside the test modes. The netlist of
-both levels changed, and both are being built again. R31 is the slice from
+both levels changed, and both were built again. R31 is the slice from
 synthesis on the new RTL, with its ECO's last sessions on commit 36bd82d's
 script, and it ended with `SIGNOFF PASS fpc_slice` in every mode and
 corner (setup +16.3 ps, hold +4.1 ps, DRC, LVS, IR, bench, coverage,
 mutants and gate-level runs passing, its row in `runs/signoff.csv`), with
 one of the project's own figures open, the utilization at 57.9% against
-57%. The top on R31's views has been started from its
-floorplan and is not yet routed. R32, a trial of the top on R31's views
-before the slice's ECO, routed and ran through its ECO with no routing
-violation (func setup +3.9 ps and hold +3.3 ps on the ECO's last
-extraction, not signed off). The top's figures in the table below are therefore still R28's,
-the top on R25's views and the RTL before the change: every timing, clock
-and electrical check of a sign-off run without DRC, LVS, IR and the bench
-passed (setup +7.3 ps, hold +7.4 ps, clock-pin slew 36.6 ps), 113 routing
-violations on scan-enable nets were left after its ECO, and flat hold in
-the test modes missed by 12.0 ps before the ring_clk column fix. The bench,
-coverage and mutant figures are of the current RTL. The open items are in
-`signoff/pending` and below. The RTL was frozen at commit f00bf86; the
-changes since, each with its reason, are listed in the specification (RTL
-freeze). Every figure below names its run, and each run record gives its
-commit.
+57%. R33 is the top on R31's views, routed and through its ECO. Two items
+of it are open. The ECO's last routing left 187 violations on scan-enable
+nets, and the port-register skew is 55.9 ps against 55.6 ps on ten AXI4
+write-response registers behind one clock gate. Its first sign-off run
+passed 19 groups, among them timing in every mode and corner, electrical
+checks, LVS, equivalence and the bench, and failed only the port-register
+skew before the machine ran out of memory and stopped it, with DRC, IR,
+routing, the gate-level runs and the mutants unfinished, so it gave no
+verdict. A second run was
+started on the same layout. The flat timing, the figures and the netlist
+simulations below are of R33. The open items are in `signoff/pending` and
+below. The RTL was frozen at commit f00bf86; the changes since, each with
+its reason, are listed in the specification (RTL freeze). Every figure
+below names its run, and each run record gives its commit.
 
 ## Targets and results
 
@@ -52,24 +51,24 @@ commit.
 | miss-status entries | 12 to 20 | 12 | R01 |
 | slice setup, slow corner, sign-off | 0 | +16.3 ps (R29 +20.5 ps on the RTL before 9c3a97d) | R31 |
 | slice hold, every mode and corner, sign-off | 0 | +4.1 ps (R29 +6.3 ps) | R31 |
-| top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner: setup +7.3 ps, hold +7.4 ps (R23: setup -14.6 ps on one endpoint, fw_in[93]) | R28 |
-| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup +7.3 ps, hold +6.6 ps; shift and capture hold at the fast corner -12.0 ps on two endpoints in column 0's slices (ring node request into the core's synchronizer); -1.6 ps on one endpoint on a copy with the ring_clk columns set 10 ps behind the clk pins (R23: -47.2 ps) | R28 with R25, flat run |
-| detailed-routing violations | 0 | slice 0; top 113 after its ECO's last routing, on scan-enable nets (R23 0) | R31, R28 |
-| DRC, LVS, equivalence | sign-off | slice passes; top DRC, LVS, equivalence and rtl pass | R31, R23 |
+| top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner: setup +10.0 ps, hold +4.8 ps (R28 +7.3 and +7.4 ps on the RTL before 9c3a97d; R23 setup -14.6 ps on one endpoint) | R33 |
+| top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup +10.0 ps, hold +4.3 ps; shift and capture hold at the fast corner -1.0 ps and -0.1 ps on two endpoints in column 0's slices, the ring node's request into the core's synchronizer (R28 -12.0 ps, R23 -47.2 ps) | R33 with R31, flat run |
+| detailed-routing violations | 0 | slice 0; top 187 after its ECO's last routing, on scan-enable nets (R28 113, R32 0) | R31, R33 |
+| DRC, LVS, equivalence | sign-off | slice passes; top LVS, equivalence and rtl pass, DRC not yet judged on R33 (R23 passed) | R31, R33 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R25 |
 | slice macro clocks ahead of the flops | 40 to 50 ps | 45.7, 42.3, 44.3 and 44.5 ps on sign-off's parasitics (R31 before commit 36bd82d: way 1 at 34.7 ps) | R31 |
-| clock-pin slew, typical corner | 60 ps | slice 34.5 ps (R29; R31 passes sign-off's check); top 36.6 ps (R23 131.2 ps on 10 register clock pins) | R29, R31, R28 |
-| port-register skew | 55.6 ps | slice 42.9 ps (R29; R31 passes sign-off's check; R22 63.6 ps on 99 of 1,802); top 46.8 ps | R29, R31, R28 |
-| slices' flops against the top's mean flop, slow corner | within 10 ps | every slice within 2.6 ps (R20: columns 0 and 1 +20.4 to +30.3 ps) | R28 |
-| data-pin slew | 320 ps | slice 315.4 ps (R29; R31 passes sign-off's check); top passes with the limit on every pin, the slices' input pins included (R27: 824 slice input pins over, up to 770.0 ps) | R29, R31, R28 |
-| hold buffers, all modes together | under 8% of cell area | slice 5.05%; top 6.87% (R11 9.64%) | R31, R28 |
-| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice passes sign-off's IR check (R31; R29 0.487% at a tree buffer), 0.436% (VDD) and 0.343% (VSS) in shift (R31); top 0.446% (VDD) and 0.641% (VSS) from the bumps, on R21's slice views (R23), 0.543% and 0.550% in shift (R28) | R31, R29, R23, R28 |
-| SLVT share | at most 32% of cells | slice 12.9%, top 4.1% | R31, R28 |
+| clock-pin slew, typical corner | 60 ps | slice 34.5 ps (R29; R31 passes sign-off's check); top passes sign-off's check (R33; R28 36.6 ps, R23 131.2 ps on 10 register clock pins) | R29, R31, R33 |
+| port-register skew | 55.6 ps | slice 42.9 ps (R29; R31 passes sign-off's check; R22 63.6 ps on 99 of 1,802); top 55.9 ps on 10 of 1,287, the AXI4 write-response registers behind one clock gate (R28 46.8 ps) | R29, R31, R33 |
+| slices' flops against the top's mean flop, slow corner | within 10 ps | every slice within 2.6 ps (R20: columns 0 and 1 +20.4 to +30.3 ps) | R33 |
+| data-pin slew | 320 ps | slice 315.4 ps (R29; R31 passes sign-off's check); top passes sign-off's check with the limit on every pin, the slices' input pins included (R33; R27: 824 slice input pins over, up to 770.0 ps) | R29, R31, R33 |
+| hold buffers, all modes together | under 8% of cell area | slice 5.05%; top 7.37% (R28 6.87%, R11 9.64%) | R31, R33 |
+| static IR drop | slice 0.6%, top 1.8% of the 3% limit | slice passes sign-off's IR check (R31; R29 0.487% at a tree buffer), 0.436% (VDD) and 0.343% (VSS) in shift (R31); top 0.590% (VDD) and 0.587% (VSS) in shift (R33), functional 0.446% and 0.641% from the bumps on R21's slice views (R23), not yet judged on R33 | R31, R29, R33, R23 |
+| SLVT share | at most 32% of cells | slice 12.9%, top 4.3% | R31, R33 |
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.9% routed, 1.589 | R31, R25 |
 | top channels | at most 12 um | 4.32 um | R03 |
-| scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists | R08, R11 |
+| scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists (59,431 bits shifted in, 458,184 captured, none differ) | R33 with R31 |
 | scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught (R31); 400 of 400 sampled test-path faults detected (R29; R08: 4,366 of 4,368 in full) | R31, R29, R08 |
-| BIST on netlists | passes, and reports a memory fault | the slice's BIST reports a stuck cell in a way SRAM, the LRU and the waiting list, and passes without one (R31, R29); through the ring on the top's netlist it passed on R08 | R31, R08 |
+| BIST on netlists | passes, and reports a memory fault | the slice's BIST reports a stuck cell in a way SRAM, the LRU and the waiting list, and passes without one (R31, R29); through the ring on the top's netlist it passes | R31, R33 |
 | mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19 (default draws), slice 29 and 19 | bench commit 3687589 |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 
@@ -122,12 +121,14 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* The top on R31's views, from its floorplan: routing, its ECO, sign-off
-  with the bench and `--record`, flat timing, the figures and the netlist
-  simulations. R32, a trial on R31's views before the slice's ECO, routed
-  and ran through its ECO with no violation; R28, the same flow
-  on R25's views and the RTL before the ring target's change, shows what it
-  met.
+* The top's sign-off on R33, started again after the first run was
+  stopped, and then a scripted stage after the top's ECO for the two
+  items that it leaves open: the 187 routing violations on scan-enable
+  nets, routed again in a session of their own, and the ten AXI4
+  write-response registers 55.9 ps ahead of the mean flop, whose clock
+  branch can take slower threshold variants. The flat timing's hold miss
+  of 1.0 ps in the test modes (column 0's ring_clk pins against its clk
+  pins) belongs to the same stage.
 * The slice's utilization (R31 57.9%, R29 57.8%, against 57%). Six trials did not take
   back the 159 um2 without losing setup or hold (R26, R30); the best, BUFx8
   and BUFx4 in the gated subtrees, would take back about 89 um2.
