@@ -165,6 +165,25 @@ four threads, had 7,711 violations after its first iteration and 53
 minutes. It was stopped to free memory for sign-off, and it decided
 nothing.
 
+Port-register skew on a copy
+----------------------------
+
+One OpenROAD session on R33's database with sign-off's SS parasitics and
+the functional constraints, at the slow corner alone, timed the ten
+registers at 658.5 to 658.8 ps, against sign-off's 614.2 to 614.6 ps with
+its derates. Swapping the branch's three buffers from LVT to RVT, which
+keeps their geometry, moved them later step by step::
+
+   clkbuf_0__22385_       BUFx16f LVT to RVT   b_id[6] 658.5 -> 667.0 ps
+   clkbuf_1_1__f__22385_  BUFx16f LVT to RVT   b_id[6] 667.0 -> 672.5 ps
+   clkbuf_1_0__f__22385_  BUFx16f LVT to RVT   b_resp[0] 667.2 -> 672.7 ps
+
+The session's worst setup and hold slack did not move. The worst hold path
+into the ten registers kept 40.0 ps and the worst setup path from them
+382.2 ps. Moved by the same 13.9 ps, sign-off's figure would be about
+42 ps, an estimate that no sign-off run has checked. The latest clk sink is
+``u_hub_1.r_data[31]_reg`` at 721.2 ps, 51.1 ps after the mean.
+
 The layout after the ECO is in runs/img/top_r33_eco.png (slices and
 macros blue, flops orange, other cells grey).
 
