@@ -178,9 +178,9 @@ keeps their geometry, moved them later step by step::
    clkbuf_1_1__f__22385_  BUFx16f LVT to RVT   b_id[6] 667.0 -> 672.5 ps
    clkbuf_1_0__f__22385_  BUFx16f LVT to RVT   b_resp[0] 667.2 -> 672.7 ps
 
-The session's worst setup and hold slack did not move. The worst hold path
-into the ten registers kept 40.0 ps and the worst setup path from them
-382.2 ps. Moved by the same 13.9 ps, sign-off's figure would be about
+The session's worst setup and hold slack did not move. After the swaps the
+worst hold path into the ten registers had 40.0 ps of slack and the worst
+setup path from them 382.2 ps. Moved by the same 13.9 ps, sign-off's figure would be about
 42 ps, an estimate that no sign-off run has checked. The latest clk sink is
 ``u_hub_1.r_data[31]_reg`` at 721.2 ps, 51.1 ps after the mean.
 
