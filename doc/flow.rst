@@ -413,6 +413,13 @@ to make does not change, since a layout repeats exactly only at the thread
 count it was made with. Both are four at the slice and eight at the top,
 whose detailed routing takes over an hour at four.
 
+The ECO's folder is copied to ``eco_kept/`` after each of its sessions,
+with the sessions done and the hash of the ECO's inputs, and a run stopped
+in a session goes on from the last one kept while that hash is unchanged.
+The ECO is finished when ``9_eco.done`` holds the hash, which is written
+after its last session, so a layout left by a stopped run is never taken
+for the ECO's.
+
 Settings by stage
 ~~~~~~~~~~~~~~~~~
 

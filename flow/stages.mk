@@ -115,13 +115,33 @@ $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v: private override THREADS = $(o
 $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.v: $(OUT)/8_route.hash
 	$(OPENROAD) flow/route.tcl | tee $(OUT)/8_route.log
 
-$(OUT)/eco/final.odb $(OUT)/eco/final.def $(OUT)/eco/final.v: private override THREADS = $(or $(ECO_THREADS),4)
-$(OUT)/eco/final.odb $(OUT)/eco/final.def $(OUT)/eco/final.v: $(OUT)/9_eco.hash
-	mkdir -p $(OUT)/eco
-	rm -f $(OUT)/9_eco.log
+# The ECO's folder is copied to eco_kept/ after each session, with the list
+# of sessions done under the inputs' hash, and a run that was stopped goes
+# on from the last session kept. The top's ECO takes over three hours. The
+# stamp is written last, so a layout left by a stopped run is never taken
+# for the ECO's.
+$(OUT)/9_eco.done: private override THREADS = $(or $(ECO_THREADS),4)
+$(OUT)/9_eco.done: $(OUT)/9_eco.hash
+	key=$$(sha256sum < $(OUT)/9_eco.hash | cut -c1-64); \
+	if [ "$$(head -1 $(OUT)/eco_kept/sessions 2>/dev/null)" = "$$key" ]; then \
+	  rm -rf $(OUT)/eco; cp -a $(OUT)/eco_kept $(OUT)/eco; \
+	  echo "ECO resumed after: $$(tail -n +2 $(OUT)/eco/sessions | tr '\n' ' ')" | tee -a $(OUT)/9_eco.log; \
+	else \
+	  rm -rf $(OUT)/eco $(OUT)/eco_kept $(OUT)/9_eco.log; mkdir -p $(OUT)/eco; echo $$key > $(OUT)/eco/sessions; \
+	fi; \
+	number=0; \
 	for mode in $(or $(ECO_MODES),all); do \
+	  number=$$((number + 1)); \
+	  if grep -qx "$$number $$mode" $(OUT)/eco/sessions; then continue; fi; \
 	  ECO_MODE=$$mode $(OPENROAD) $(ECO_SCRIPT) | tee -a $(OUT)/9_eco.log || exit 1; \
+	  echo "$$number $$mode" >> $(OUT)/eco/sessions; \
+	  rm -rf $(OUT)/eco_kept.new; cp -a $(OUT)/eco $(OUT)/eco_kept.new; \
+	  rm -rf $(OUT)/eco_kept; mv $(OUT)/eco_kept.new $(OUT)/eco_kept; \
 	done
+	cp $(OUT)/9_eco.hash $@
+
+$(OUT)/eco/final.odb $(OUT)/eco/final.def $(OUT)/eco/final.v: $(OUT)/9_eco.done
+	@test -f $@
 
 $(LAYOUT)/final.gds: $(OUT)/9_gds.hash
 	python3 flow/gds.py $(LAYOUT)/final.def $@ "$(GDS_BLOCK_LEFS)" "$(GDS_BLOCK_GDS)" | tee $(OUT)/9_gds.log
@@ -161,7 +181,7 @@ scan: $(OUT)/4_scan.odb
 cts: $(OUT)/6_cts.odb
 grt: $(OUT)/7_grt.odb
 route: $(OUT)/final.odb
-eco: $(OUT)/eco/final.odb
+eco: $(OUT)/9_eco.done
 gds: $(LAYOUT)/final.gds
 abstract: $(LAYOUT)/$(LEVEL).lef
 logic_netlist: $(LAYOUT)/final_logic.v
