@@ -1,7 +1,7 @@
 SLICE = $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=fpc_slice
 TOP = $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=fpc_top
 
-STAGES = synth floorplan pdn global_place scan place cts grt route eco gds timing check
+STAGES = synth floorplan pdn global_place scan place cts grt route eco finish gds timing check
 
 place: slice-place top-place
 gds: slice-gds top-gds

@@ -392,6 +392,8 @@ target           database                    work
                  ``.v``
 ``eco``          ``eco/final.odb``,          each level's last fixes on its routed layout (``flow/eco.tcl``),
                  ``.def``, ``.v``            the touched nets routed again
+``finish``       ``finish/final.odb``,       the top's port-register clocks and the routing violations that
+                 ``.def``, ``.v``            the ECO left (``flow/finish.tcl``, ``flow/finish_route.py``)
 ``gds``          ``final.gds``               the layout with the kit's cells merged in (KLayout)
 ``abstract``     ``fpc_slice.lef``,          abstract LEF and one timing model a corner (slow, typical,
                  ``fpc_slice_CORNER.lib``    fast), each written in a session of its own
@@ -402,7 +404,8 @@ target           database                    work
 ``make slice-STAGE`` and ``make top-STAGE`` run a stage of one level with the
 ones it needs, and ``make place`` places both. Everything is written to
 ``build/LEVEL/``, and each level's GDS, views and netlists, which follow its
-ECO, to ``build/LEVEL/eco/``. ``make slice-logic_netlist`` writes the
+ECO, to ``build/LEVEL/eco/``, or for the top, after its finish, to
+``build/fpc_top/finish/``. ``make slice-logic_netlist`` writes the
 slice's netlist without tap cells, which the top's gate-level runs take as
 the slice's model. A stage is run again when the content of one of its
 inputs or one of its own settings changes, not their dates: each stage
@@ -828,6 +831,36 @@ the derate on the two columns' own 200 ps of clock path, which the slice's
 sign-off with ideal pins does not see, takes the rest, and the ring node's
 requests into the core are the short direction, hence the lag (-2.5 ps on
 the same copy with 5 ps, -1.6 ps with 10 ps).
+
+Finish on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ECO ends with routing of the nets that its last repair touched,
+around the standing wires, and on R33 it left 187 violations on
+scan-enable nets against the supply rails, the same ones after each of its
+retries. The finish stage takes the ECO's layout and works in sessions of
+its own (``FINISH_MODES``).
+
+The first times the functional mode at the slow corner on the ECO's last
+extraction and measures each register on a data port (``CTS_PORT_PATTERNS``)
+against the mean flop, as sign-off does, by its early arrival where it is
+ahead and its late arrival where it is behind. Registers more than
+``FINISH_PORT_SKEW_PS`` from the mean have the buffers above them that
+clock nothing else set to other threshold voltages of their sizes, the swap
+that helps the worst of them most in each pass, while the session's worst
+setup and hold slack stay positive or as they were. No wire moves. On R33
+ten AXI4 write-response registers behind one clock gate were 55.9 ps ahead
+against sign-off's 55.55 ps, and on a copy three LVT to RVT swaps moved
+them 13.9 ps later. Six sessions then time each mode at each corner on the
+same extraction and stop the stage if setup or hold fails.
+
+The last session checks the layout with the detailed router's rule check.
+The nets named in the violations, and every signal net with a wire within
+the first of ``FINISH_CLEAR_UM`` of a violation, lose their wires and are
+routed again, with the ECO's retries. Each further distance is tried while
+violations remain, and the stage fails if any are left after the last.
+Clock nets keep their wires. The layout is then filled and written to
+``build/fpc_top/finish/``.
 
 Checks
 ------

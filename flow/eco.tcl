@@ -520,7 +520,10 @@ proc move_hold_cells {} {
 
 # fill, then the routed layout, its DEF and its netlist; cells kept from the
 # resizer are freed for the global connection (ODB-0383)
-proc write_routed {} {
+proc write_routed {{folder ""}} {
+  if {$folder eq ""} {
+    set folder $::eco
+  }
   filler_placement $::env(ROUTE_FILL_CELLS)
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -534,9 +537,9 @@ proc write_routed {} {
     $inst setDoNotTouch 1
   }
   check_placement -verbose
-  write_db $::eco/final.odb
-  write_def $::eco/final.def
-  write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $::eco/final.v
+  write_db $folder/final.odb
+  write_def $folder/final.def
+  write_verilog -remove_cells $::env(ROUTE_FILL_CELLS) $folder/final.v
 }
 
 # hold buffers are numbered on from the resizer's
@@ -1515,6 +1518,6 @@ if {$::env(ECO_MODE) eq "extract"} {
   report_slacks "column cells' thresholds set: $swapped"
   remove_fillers
   write_routed
-} else {
-  error "ECO_MODE is extract, repair, hold_<mode>, reroute_repair, reroute, route, extract_routed, routed_repair, leads, columns or ring_columns, not $::env(ECO_MODE)"
+} elseif {$::env(ECO_MODE) ne "procs"} {
+  error "ECO_MODE is procs (for a later stage), extract, repair, hold_<mode>, reroute_repair, reroute, route, extract_routed, routed_repair, leads, columns or ring_columns, not $::env(ECO_MODE)"
 }

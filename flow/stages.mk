@@ -31,7 +31,7 @@ LEVEL_SDC = $(wildcard constraints/$(LEVEL).*.sdc)
 CELL_BODIES = $(wildcard flow/cells/*.sv)
 SYNTH_SOURCES = $(CELL_BODIES) $(filter-out $(addprefix rtl/common/,$(notdir $(CELL_BODIES))),$(SYNTH_FILES))
 
-export $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CTS_% REPAIR_% ROUTE_% ECO_% GDS_% ABSTRACT_%,$(.VARIABLES))
+export $(filter SYNTH_% FLOORPLAN_% PDN_% PLACE_% CTS_% REPAIR_% ROUTE_% ECO_% FINISH_% GDS_% ABSTRACT_%,$(.VARIABLES))
 
 $(eval $(call inputs_hash,1_synth,$(SYNTH_SOURCES) $(SYNTH_BLOCK_LIBS) \
   flow/synth.tcl flow/sdff_map.v flow/abc.script flow/vt_mix.py,SYNTH_%))
@@ -51,10 +51,13 @@ $(eval $(call inputs_hash,7_grt,$(OUT)/6_cts.odb $(PLACE_BLOCK_LIBS) $(LEVEL_SDC
   flow/repair.tcl flow/stage.tcl,PLACE_% REPAIR_% ROUTE_% SYNTH_DONT_USE SYNTH_VT))
 $(eval $(call inputs_hash,8_route,$(OUT)/7_grt.odb flow/route.tcl $(KIT_SCRIPTS),PLACE_% ROUTE_%))
 # A level with an ECO script has its last fixes made on the routed layout,
-# and its GDS and views come from the ECO's folder.
-LAYOUT = $(if $(ECO_SCRIPT),$(OUT)/eco,$(OUT))
+# and its GDS and views come from the ECO's folder, or from the folder of
+# the finish that follows it, where the level has one.
+LAYOUT = $(if $(FINISH_MODES),$(OUT)/finish,$(if $(ECO_SCRIPT),$(OUT)/eco,$(OUT)))
 $(eval $(call inputs_hash,9_eco,$(OUT)/final.odb $(PLACE_BLOCK_LIBS) $(LEVEL_SDC) $(ECO_SCRIPT) $(ECO_FILES) \
   flow/stage.tcl $(KIT_SCRIPTS),PLACE_% REPAIR_% ROUTE_% ECO_% SYNTH_DONT_USE SYNTH_VT))
+$(eval $(call inputs_hash,9_finish,$(OUT)/eco/final.odb $(OUT)/eco/routed.spef $(PLACE_BLOCK_LIBS) $(LEVEL_SDC) \
+  $(ECO_SCRIPT) flow/finish.tcl flow/finish_route.py flow/stage.tcl $(KIT_SCRIPTS),PLACE_% ROUTE_% ECO_% FINISH_% CTS_PORT_PATTERNS SYNTH_DONT_USE SYNTH_VT))
 $(eval $(call inputs_hash,9_gds,$(LAYOUT)/final.def flow/gds.py,GDS_%))
 $(eval $(call inputs_hash,10_abstract,$(LAYOUT)/final.odb $(PLACE_BLOCK_LIBS) $(LEVEL_SDC) \
   flow/abstract.tcl flow/abstract_typical.tcl $(KIT_SCRIPTS),ABSTRACT_% PLACE_BLOCK_LIBS))
@@ -143,6 +146,23 @@ $(OUT)/9_eco.done: $(OUT)/9_eco.hash
 $(OUT)/eco/final.odb $(OUT)/eco/final.def $(OUT)/eco/final.v: $(OUT)/9_eco.done
 	@test -f $@
 
+# the finish's sessions on the ECO's layout, the route in Python
+$(OUT)/9_finish.done: private override THREADS = $(or $(ECO_THREADS),4)
+$(OUT)/9_finish.done: $(OUT)/9_finish.hash
+	rm -rf $(OUT)/finish $(OUT)/9_finish.log
+	mkdir -p $(OUT)/finish
+	for mode in $(FINISH_MODES); do \
+	  if [ $$mode = route ]; then \
+	    FINISH_MODE=$$mode $(OPENROAD) -python flow/finish_route.py | tee -a $(OUT)/9_finish.log || exit 1; \
+	  else \
+	    FINISH_MODE=$$mode $(OPENROAD) flow/finish.tcl | tee -a $(OUT)/9_finish.log || exit 1; \
+	  fi; \
+	done
+	cp $(OUT)/9_finish.hash $@
+
+$(OUT)/finish/final.odb $(OUT)/finish/final.def $(OUT)/finish/final.v: $(OUT)/9_finish.done
+	@test -f $@
+
 $(LAYOUT)/final.gds: $(OUT)/9_gds.hash
 	python3 flow/gds.py $(LAYOUT)/final.def $@ "$(GDS_BLOCK_LEFS)" "$(GDS_BLOCK_GDS)" | tee $(OUT)/9_gds.log
 
@@ -182,10 +202,11 @@ cts: $(OUT)/6_cts.odb
 grt: $(OUT)/7_grt.odb
 route: $(OUT)/final.odb
 eco: $(OUT)/9_eco.done
+finish: $(OUT)/9_finish.done
 gds: $(LAYOUT)/final.gds
 abstract: $(LAYOUT)/$(LEVEL).lef
 logic_netlist: $(LAYOUT)/final_logic.v
 early: $(OUT)/early/$(LEVEL).lef
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn global_place scan place cts grt route eco gds abstract logic_netlist early timing check
+.PHONY: FORCE synth floorplan pdn global_place scan place cts grt route eco finish gds abstract logic_netlist early timing check

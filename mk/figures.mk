@@ -3,7 +3,7 @@
 # folder can be set on the command line, for example
 # FIGURES_SLICE_DB=build/fpc_slice/5_place.odb.
 FIGURES_SLICE_DB = build/fpc_slice/eco/final.odb
-FIGURES_TOP_DB = build/fpc_top/eco/final.odb
+FIGURES_TOP_DB = build/fpc_top/finish/final.odb
 FIGURES_SLICE_SPEF =
 FIGURES_TOP_SPEF =
 FIGURES_SIGNOFF = build/signoff

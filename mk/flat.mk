@@ -6,7 +6,7 @@
 # sign-off's SS.spef and FF.spef. Sign-off writes no plain netlist of the
 # top, so the flow's is read, from the same database.
 FLAT_SLICE_NETLIST = build/fpc_slice/eco/final.v
-FLAT_TOP_NETLIST = build/fpc_top/eco/final.v
+FLAT_TOP_NETLIST = build/fpc_top/finish/final.v
 FLAT_SLICE_PARASITICS = build/signoff/fpc_slice_eco/parasitics
 FLAT_TOP_PARASITICS = build/signoff/fpc_top_eco/parasitics
 FLAT_OUT = build/flat

@@ -1,6 +1,6 @@
 # gate-level simulations of the stitched netlists, top and slices linked
 NETLIST_SLICE ?= build/fpc_slice/eco/final.v
-NETLIST_TOP ?= build/fpc_top/eco/final.v
+NETLIST_TOP ?= build/fpc_top/finish/final.v
 NETLIST_SLICE_CHAINS ?= build/fpc_slice/scan_chains.json
 NETLIST_TOP_CHAINS ?= build/fpc_top/scan_chains.json
 

@@ -162,6 +162,16 @@ ECO_COLUMN_TOLERANCE_PS = 3
 ECO_PIN_COLUMN_PORTS = ring_clk clk
 ECO_PIN_COLUMN_LAG_PS = 10
 
+# Finish on the ECO's layout. The ECO's last routing left 187 violations
+# on scan-enable nets against the supply rails, the same ones in each of
+# its retries (R33), so they are routed again in a session of their own
+# with their neighbours. Ten AXI4 write-response registers behind one clock
+# gate were 55.9 ps ahead of the mean flop against sign-off's 55.55.
+FINISH_MODES = port_clocks timing_func_slow timing_func_fast timing_shift_slow timing_shift_fast \
+  timing_capture_slow timing_capture_fast route
+FINISH_PORT_SKEW_PS = 45
+FINISH_CLEAR_UM = 0.3 1 3
+
 # GDS
 GDS_BLOCK_LEFS = build/fpc_slice/eco/fpc_slice.lef
 GDS_BLOCK_GDS = build/fpc_slice/eco/final.gds

@@ -1,0 +1,170 @@
+set ::env(ECO_MODE) procs
+if {$::env(FINISH_MODE) eq "port_clocks"} {
+  set ::env(CORNERS) slow
+} elseif {[regexp {^timing_(func|shift|capture)_(slow|fast)$} $::env(FINISH_MODE) -> timing_mode corner]} {
+  set ::env(CORNERS) $corner
+}
+source flow/eco.tcl
+set finish $::env(OUT)/finish
+file mkdir $finish
+
+# output pin of a clock tree cell, or NULL for a leaf
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV|ICG)} $master]} {
+    return [$inst getFirstOutput]
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+# the cells that a clock tree cell drives, through buffers and gates
+proc clock_leaves {inst} {
+  set leaves {}
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[clock_output $load] ne "NULL"} {
+      lappend leaves {*}[clock_leaves $load]
+    } else {
+      lappend leaves [$load getName]
+    }
+  }
+  return $leaves
+}
+
+# Registers on the data ports, each with its distance from the mean flop
+# as sign-off takes it, the early arrival below the mean or the late one
+# above it.
+proc port_registers {} {
+  set inputs [get_ports -quiet $::env(CTS_PORT_PATTERNS) -filter "direction == input"]
+  set outputs [get_ports -quiet $::env(CTS_PORT_PATTERNS) -filter "direction == output"]
+  set cells [concat \
+    [lmap cell [all_fanout -from $inputs -flat -endpoints_only -only_cells] {get_full_name $cell}] \
+    [lmap cell [all_fanin -to $outputs -flat -startpoints_only -only_cells] {get_full_name $cell}]]
+  set registers {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_full_name [$pin instance]] in $cells} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+proc port_skews {registers} {
+  set mean [mean_flop_latency]
+  return [lmap pin $registers {
+    expr {max($mean - [get_property $pin arrival_min_rise], [get_property $pin arrival_max_rise] - $mean)}
+  }]
+}
+
+# The port registers beyond FINISH_PORT_SKEW_PS from the mean flop take
+# other threshold voltages on the buffers above them that clock nothing
+# else, as the ECO sets the columns, the swap that helps the worst
+# register most in each pass, while the session's setup and hold slack
+# stay as they were or positive.
+proc trim_port_clocks {} {
+  set limit [expr {$::env(FINISH_PORT_SKEW_PS) * 1e-12}]
+  set registers [port_registers]
+  set skews [port_skews $registers]
+  set over {}
+  foreach pin $registers skew $skews {
+    if {$skew > $limit} {
+      lappend over $pin
+    }
+  }
+  step [format "%d port registers, %.1f ps the largest distance from the mean flop, %d over %s ps" \
+    [llength $registers] [expr {[tcl::mathfunc::max {*}$skews] * 1e12}] [llength $over] $::env(FINISH_PORT_SKEW_PS)]
+  if {[llength $over] == 0} {
+    return 0
+  }
+  set names [lmap pin $over {get_full_name [$pin instance]}]
+  set block [ord::get_db_block]
+  set cells {}
+  foreach pin $over {
+    set iterm [sta::sta_to_db_pin $pin]
+    while {1} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || [clock_output [$driver getInst]] eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set others 0
+      foreach name [clock_leaves $inst] {
+        if {$name ni $names} {
+          incr others
+        }
+      }
+      if {$others} {
+        break
+      }
+      if {![string match ICG* [[$inst getMaster] getName]] && $inst ni $cells} {
+        lappend cells $inst
+      }
+      set iterm [clock_input $inst]
+    }
+  }
+  step "clock cells above them alone: [join [lmap cell $cells {$cell getName}]]"
+
+  set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
+  set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
+  set worst [list apply {{over} {tcl::mathfunc::max {*}[port_skews $over]}} $over]
+  set swaps 0
+  for {set pass 0} {$pass < 12 && [{*}$worst] > $limit} {incr pass} {
+    set best [list [{*}$worst] NULL ""]
+    foreach cell $cells {
+      set master [[$cell getMaster] getName]
+      foreach variant [threshold_variants $cell] {
+        if {$variant eq $master} {
+          continue
+        }
+        set_master $cell $variant
+        set now [{*}$worst]
+        if {$now < [lindex $best 0] - 0.2e-12 && [sta::worst_slack_cmd max] >= $setup_floor
+            && [sta::worst_slack_cmd min] >= $hold_floor} {
+          set best [list $now $cell $variant]
+        }
+        set_master $cell $master
+      }
+    }
+    if {[lindex $best 1] eq "NULL"} {
+      break
+    }
+    set_master [lindex $best 1] [lindex $best 2]
+    step [format "  %s takes %s, worst of them %.1f ps" [[lindex $best 1] getName] [lindex $best 2] [expr {[lindex $best 0] * 1e12}]]
+    incr swaps
+  }
+  set skews [port_skews $registers]
+  step [format "port registers: %.1f ps the largest distance from the mean flop after %d swaps" \
+    [expr {[tcl::mathfunc::max {*}$skews] * 1e12}] $swaps]
+  return $swaps
+}
+
+if {$::env(FINISH_MODE) eq "port_clocks"} {
+  read_routed_layout
+  trim_port_clocks
+  report_slacks "port registers' clock cells set"
+  remove_fillers
+  write_db $finish/clocked.odb
+} elseif {[info exists timing_mode]} {
+  # each mode and corner timed on the finished clocks, the routed wires
+  # unchanged
+  read_layout $finish/clocked.odb
+  estimate_parasitics -placement
+  read_spef -corner $corner $eco/routed.spef
+  read_constraints constraints/$::env(LEVEL).$timing_mode.sdc
+  report_slacks "$timing_mode at the $corner corner, port registers' clocks set"
+  if {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) < 0} {
+    error "$timing_mode fails at the $corner corner"
+  }
+} else {
+  error "FINISH_MODE is port_clocks or timing_MODE_CORNER, not $::env(FINISH_MODE)"
+}
