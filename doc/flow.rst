@@ -854,11 +854,15 @@ against sign-off's 55.55 ps, and on a copy three LVT to RVT swaps moved
 them 13.9 ps later. Six sessions then time each mode at each corner on the
 same extraction and stop the stage if setup or hold fails.
 
-The last session checks the layout with the detailed router's rule check.
-The nets named in the violations, and every signal net with a wire within
-the first of ``FINISH_CLEAR_UM`` of a violation, lose their wires and are
-routed again, with the ECO's retries. Each further distance is tried while
-violations remain, and the stage fails if any are left after the last.
+The last session reads the violations from the router's report of the
+ECO's last routing. The nets named in them, and every signal net with a
+wire within the first of ``FINISH_CLEAR_UM`` of one, lose their wires and
+are routed again, with the ECO's retries. Each further distance is tried
+on the router's new report while violations remain, and the stage fails if
+any are left after the last. The router's reports are used because a rule
+check of the whole layout in a fresh session (``drt::check_drc``) also
+reports false markers at the edges of its tiles, 302 on R31's routed
+slice, which the router had left clean.
 Clock nets keep their wires. The layout is then filled and written to
 ``build/fpc_top/finish/``.
 

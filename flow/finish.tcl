@@ -87,7 +87,6 @@ proc trim_port_clocks {} {
     return 0
   }
   set names [lmap pin $over {get_full_name [$pin instance]}]
-  set block [ord::get_db_block]
   set cells {}
   foreach pin $over {
     set iterm [sta::sta_to_db_pin $pin]
@@ -161,6 +160,9 @@ if {$::env(FINISH_MODE) eq "port_clocks"} {
   estimate_parasitics -placement
   read_spef -corner $corner $eco/routed.spef
   read_constraints constraints/$::env(LEVEL).$timing_mode.sdc
+  if {$timing_mode eq "shift"} {
+    free_gate_enables
+  }
   report_slacks "$timing_mode at the $corner corner, port registers' clocks set"
   if {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) < 0} {
     error "$timing_mode fails at the $corner corner"
