@@ -851,8 +851,13 @@ that helps the worst of them most in each pass, while the session's worst
 setup and hold slack stay positive or as they were. No wire moves. On R33
 ten AXI4 write-response registers behind one clock gate were 55.9 ps ahead
 against sign-off's 55.55 ps, and on a copy three LVT to RVT swaps moved
-them 13.9 ps later. Six sessions then time each mode at each corner on the
-same extraction and stop the stage if setup or hold fails.
+them 13.9 ps later. The session's measure has not yet been set beside
+sign-off's on the same layout. On R34's slice, with the slice's data ports
+named for a trial, it gave 76.9 ps where R31's sign-off had passed the
+slice's port registers, so it may count the derates differently. Six sessions then time each mode at each corner on the
+same extraction for the log. They do not stop the stage, because on R34's
+slice the shift session read -9.5 ps of hold at the fast corner where
+R31's sign-off had passed.
 
 The last session reads the violations from the router's report of the
 ECO's last routing. The nets named in them, and every signal net with a

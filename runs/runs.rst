@@ -119,6 +119,10 @@ R33   fpc_top      7962532  on R31's views,       +10.0     0        +4.8       
                    (36bd82d routed, ECO, first
                    and      sign-off stopped
                    d49de09) (extracted)
+R34   fpc_slice    f0f91a2  R31 built again from  +16.3     0        +4.1        none       0     10,284
+                            a clean folder, ECO,
+                            views (ECO's last
+                            extraction)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -196,3 +200,6 @@ on 36bd82d in a clone and its ECO on d49de09, whose flow files are
 36bd82d's; its slacks are sign-off's over every mode from the timing
 files of its second sign-off run, and its DRC column counts the
 violations that the ECO's last detailed routing left.
+R34 is the slice built from synthesis to its views in an empty build
+folder on commit f0f91a2, on the flow's thread counts; its slacks are the
+ECO's last extraction in the functional mode.

@@ -25,20 +25,27 @@ script, and it ended with `SIGNOFF PASS fpc_slice` in every mode and
 corner (setup +16.3 ps, hold +4.1 ps, DRC, LVS, IR, bench, coverage,
 mutants and gate-level runs passing, its row in `runs/signoff.csv`), with
 one of the project's own figures open, the utilization at 57.9% against
-57%. R33 is the top on R31's views, routed and through its ECO. Two items
-of it are open. The ECO's last routing left 187 violations on scan-enable
-nets, and the port-register skew is 55.9 ps against 55.6 ps on ten AXI4
-write-response registers behind one clock gate. Its first sign-off run
-passed 19 groups, among them timing in every mode and corner, electrical
-checks, LVS, equivalence and the bench, and failed only the port-register
-skew before the machine ran out of memory and stopped it, with DRC, IR,
-routing, the gate-level runs and the mutants unfinished, so it gave no
-verdict. A second run was
-started on the same layout. The flat timing, the figures and the netlist
-simulations below are of R33. The open items are in `signoff/pending` and
-below. The RTL was frozen at commit f00bf86; the changes since, each with
-its reason, are listed in the specification (RTL freeze). Every figure
-below names its run, and each run record gives its commit.
+57%. R33 is the top on R31's views, routed and through its ECO. Its first
+sign-off run passed 19 groups, among them timing in every mode and corner,
+electrical checks, LVS, equivalence and the bench, and failed only the
+port-register skew (55.9 ps against 55.6 ps on ten AXI4 write-response
+registers behind one clock gate) before the machine ran out of memory, and
+the ECO's last routing left 187 violations on scan-enable nets. The build
+folders of R31 and R33 were then lost with the machine, before a second
+sign-off run of the top gave a verdict. R34 built the slice again in an
+empty folder on commit f0f91a2 and repeated every figure of R31's record
+(setup +16.3 ps, hold +4.1 ps, way leads, no routing violation); its
+sign-off was not run again. The top is being built again on R34's views.
+Its flow now ends with a finish stage after the ECO, which sets the
+clocks of port registers too far from the mean flop and routes the ECO's
+remaining violations again with their neighbours; that stage has run only
+in trials (the flow scripts' example design, and its clock and timing
+sessions on R34's slice), not yet on the top. The flat timing, the figures
+and the netlist simulations below are of R33. The open items are in
+`signoff/pending` and below. The RTL was frozen at commit f00bf86; the
+changes since, each with its reason, are listed in the specification (RTL
+freeze). Every figure below names its run, and each run record gives its
+commit.
 
 ## Targets and results
 
@@ -105,6 +112,7 @@ signed off.
 | `make gds` | both levels to GDS, the slice's views included |
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` on each level, then flat timing, the netlist simulations and the figures; every step runs and the target fails if one failed |
 | `make slice-eco`, `make top-eco` | each level's ECO on its routed database (`flow/eco.tcl`), whose layout, views and netlists go to `build/LEVEL/eco/` |
+| `make top-finish` | the top's finish on the ECO's layout (`flow/finish.tcl`, `flow/finish_route.py`): port-register clocks, each mode and corner timed, the ECO's routing violations routed again; the top's final layout is in `build/fpc_top/finish/` |
 | `make netlist-bist`, `make netlist-scan` | the BIST through the ring and the 72-chain shift simulation on the final netlists |
 | `make netlist-capture`, `make netlist-capture-fault`, `make netlist-capture-coverage`, `make netlist-bist-fault` | scan capture through the memory wrappers' test registers on the slice netlist, the same with a stuck-at fault on a tag-compare net, stuck-at coverage of the compare and parity cone, and the BIST with a stuck memory cell, which it must report |
 | `make figures-slice`, `make figures-top` | the figures that sign-off does not measure (SLVT share, hold buffers over all modes, utilization and clocks, shift IR drop and the IR maps) |
@@ -121,14 +129,18 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* The top's sign-off on R33, started again after the first run was
-  stopped, and then a scripted stage after the top's ECO for the two
-  items that it leaves open: the 187 routing violations on scan-enable
-  nets, routed again in a session of their own, and the ten AXI4
-  write-response registers 55.9 ps ahead of the mean flop, whose clock
-  branch can take slower threshold variants. The flat timing's hold miss
-  of 1.0 ps in the test modes (column 0's ring_clk pins against its clk
-  pins) belongs to the same stage.
+* The top built again on R34's views (`make top-finish`): routing, the ECO
+  (about 3.6 hours on eight threads, kept after each session so that a
+  stopped run goes on from the last one), and the finish stage's first run
+  on the top. Its port-register measure is to be set beside sign-off's on
+  the same layout before its swaps are trusted. Then the top's sign-off
+  alone (`signoff run -j 8 --record`, about four hours with DRC), the
+  slice's sign-off again on R34, flat timing, figures, netlist simulations
+  and the hand-off.
+* The flat timing's hold miss of 1.0 ps in the test modes at the fast
+  corner (column 0's ring_clk pins against its clk pins), which R33's
+  ring_clk column session did not close; a larger lag gained about 0.2 ps
+  a picosecond on R28, so it has no fix yet.
 * The slice's utilization (R31 57.9%, R29 57.8%, against 57%). Six trials did not take
   back the 159 um2 without losing setup or hold (R26, R30); the best, BUFx8
   and BUFx4 in the gated subtrees, would take back about 89 um2.
