@@ -708,10 +708,14 @@ has none puts its net back in the queue. In the top's full spine those 517
 nets carried 325 of R18's 363 routing violations; with their wires kept,
 the same routing stopped at 2,083, so both levels route them again. A
 routing that ends with violations clears the wires of every signal and
-clock net named in them and routes once more, at most twice. In R28 the
-repair on the routed layout left 113 violations on scan-enable nets
-against supply straps and clock wires, which 60 iterations did not move;
-with the 44 nets in them cleared, a copy routed again ended with none.
+clock net named in them and routes once more, up to ``ECO_ROUTE_MENDS``
+times. In R28 the repair on the routed layout left 113 violations on
+scan-enable nets against supply straps and clock wires, which 60
+iterations did not move; with the 44 nets in them cleared, a copy routed
+again ended with none. The slice allows two such routings. The top allows
+none, because both of R33's ended at the same 187 violations after about
+25 minutes each, and its finish stage routes them again with their
+neighbours.
 
 The ninth and tenth extract the routed layout and repair it once more
 (``routed_repair``). A hold cell that lies on a path failing setup,
@@ -843,18 +847,19 @@ its own (``FINISH_MODES``).
 
 The first times the functional mode at the slow corner on the ECO's last
 extraction and measures each register on a data port (``CTS_PORT_PATTERNS``)
-against the mean flop, as sign-off does, by its early arrival where it is
-ahead and its late arrival where it is behind. Registers more than
-``FINISH_PORT_SKEW_PS`` from the mean have the buffers above them that
+against the mean register, as sign-off does: with the clock arrival helper
+that the constraints source, each register's latency is taken midway
+between its early and late arrival, and the mean leaves out the hardened
+blocks and macros. Registers more than ``FINISH_PORT_SKEW_PS`` from the
+mean have the buffers above them that
 clock nothing else set to other threshold voltages of their sizes, the swap
 that helps the worst of them most in each pass, while the session's worst
 setup and hold slack stay positive or as they were. No wire moves. On R33
 ten AXI4 write-response registers behind one clock gate were 55.9 ps ahead
 against sign-off's 55.55 ps, and on a copy three LVT to RVT swaps moved
-them 13.9 ps later. The session's measure has not yet been set beside
-sign-off's on the same layout. On R34's slice, with the slice's data ports
-named for a trial, it gave 76.9 ps where R31's sign-off had passed the
-slice's port registers, so it may count the derates differently. Six sessions then time each mode at each corner on the
+them 13.9 ps later. An earlier measure, the early arrival below the mean
+or the late one above it, gave 76.9 ps on R34's slice where R31's sign-off
+had passed. Six sessions then time each mode at each corner on the
 same extraction for the log. They do not stop the stage, because on R34's
 slice the shift session read -9.5 ps of hold at the fast corner where
 R31's sign-off had passed.
@@ -862,7 +867,8 @@ R31's sign-off had passed.
 The last session reads the violations from the router's report of the
 ECO's last routing. The nets named in them, and every signal net with a
 wire within the first of ``FINISH_CLEAR_UM`` of one, lose their wires and
-are routed again, with the ECO's retries. Each further distance is tried
+are routed again, with no retry of the ECO's kind (``ECO_ROUTE_MENDS``
+is 0 at the top). Each further distance is tried
 on the router's new report while violations remain, and the stage fails if
 any are left after the last. The router's reports are used because a rule
 check of the whole layout in a fresh session (``drt::check_drc``) also

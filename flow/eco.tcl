@@ -1151,7 +1151,7 @@ proc detailed_route_retrying {} {
     set failed [catch {detailed_route {*}$arguments} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      if {$mended == 2} {
+      if {$mended == $::env(ECO_ROUTE_MENDS)} {
         return
       }
       set again [clear_violating_nets]

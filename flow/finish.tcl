@@ -45,9 +45,7 @@ proc clock_leaves {inst} {
   return $leaves
 }
 
-# Registers on the data ports, each with its distance from the mean flop
-# as sign-off takes it, the early arrival below the mean or the late one
-# above it.
+# registers on the data ports
 proc port_registers {} {
   set inputs [get_ports -quiet $::env(CTS_PORT_PATTERNS) -filter "direction == input"]
   set outputs [get_ports -quiet $::env(CTS_PORT_PATTERNS) -filter "direction == output"]
@@ -63,22 +61,29 @@ proc port_registers {} {
   return $registers
 }
 
-# arrivals in the Liberty's time unit (ps); a pin without one counts as at
-# the mean
-proc port_skews {registers} {
-  set mean [mean_flop_latency]
+# Distances are taken as sign-off takes them, with the helper that the
+# constraints source: each register's latency midway between its early and
+# late arrival, against the mean of every register but the hardened
+# blocks'. A pin without a latency counts as at the mean.
+proc mean_register_latency {} {
+  set means [lindex [::clock_arrival::measure clk] 2]
+  return [expr {1e12 * [lindex $means 1]}]
+}
+
+proc port_skews {registers mean} {
+  sta::worst_slack_cmd max
   return [lmap pin $registers {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {abs($early) < 1e6 && abs($late) < 1e6} {
-      expr {max($mean - $early, $late - $mean)}
+    set vertex [lindex [$pin vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    if {[dict exists $found clk]} {
+      expr {abs(1e12 * [lindex [dict get $found clk] 1] - $mean)}
     } else {
       expr 0.0
     }
   }]
 }
 
-# The port registers beyond FINISH_PORT_SKEW_PS from the mean flop take
+# The port registers beyond FINISH_PORT_SKEW_PS from the mean register take
 # other threshold voltages on the buffers above them that clock nothing
 # else, as the ECO sets the columns, the swap that helps the worst
 # register most in each pass, while the session's setup and hold slack
@@ -86,15 +91,16 @@ proc port_skews {registers} {
 proc trim_port_clocks {} {
   set limit $::env(FINISH_PORT_SKEW_PS)
   set registers [port_registers]
-  set skews [port_skews $registers]
+  set mean [mean_register_latency]
+  set skews [port_skews $registers $mean]
   set over {}
   foreach pin $registers skew $skews {
     if {$skew > $limit} {
       lappend over $pin
     }
   }
-  step [format "%d port registers, %.1f ps the largest distance from the mean flop, %d over %s ps" \
-    [llength $registers] [tcl::mathfunc::max {*}$skews] [llength $over] $::env(FINISH_PORT_SKEW_PS)]
+  step [format "%d port registers, %.1f ps the largest distance from the mean register at %.1f ps, %d over %s ps" \
+    [llength $registers] [tcl::mathfunc::max {*}$skews] $mean [llength $over] $::env(FINISH_PORT_SKEW_PS)]
   if {[llength $over] == 0} {
     return 0
   }
@@ -127,7 +133,7 @@ proc trim_port_clocks {} {
 
   set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max])}]
   set hold_floor [expr {min(0.0, [sta::worst_slack_cmd min])}]
-  set worst [list apply {{over} {tcl::mathfunc::max {*}[port_skews $over]}} $over]
+  set worst [list apply {{over mean} {tcl::mathfunc::max {*}[port_skews $over $mean]}} $over $mean]
   set swaps 0
   for {set pass 0} {$pass < 12 && [{*}$worst] > $limit} {incr pass} {
     set best [list [{*}$worst] NULL ""]
@@ -153,9 +159,10 @@ proc trim_port_clocks {} {
     step [format "  %s takes %s, worst of them %.1f ps" [[lindex $best 1] getName] [lindex $best 2] [lindex $best 0]]
     incr swaps
   }
-  set skews [port_skews $registers]
-  step [format "port registers: %.1f ps the largest distance from the mean flop after %d swaps" \
-    [tcl::mathfunc::max {*}$skews] $swaps]
+  set mean [mean_register_latency]
+  set skews [port_skews $registers $mean]
+  step [format "port registers: %.1f ps the largest distance from the mean register at %.1f ps after %d swaps" \
+    [tcl::mathfunc::max {*}$skews] $mean $swaps]
   return $swaps
 }
 

@@ -101,6 +101,8 @@ ECO_THREADS = 4
 ECO_FREE_TEST_PORTS = test_mode scan_en
 # every net on a scan-enable pin routed again from the start (DRT-1231)
 ECO_REROUTE_SCAN_ENABLE = 1
+# a route that ends with violations is run again with the nets named in them cleared
+ECO_ROUTE_MENDS = 2
 # a port that meets logic after the repairs gets a buffer of the placement's size
 ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 ECO_SETUP_MARGIN_PS = 15

@@ -134,6 +134,10 @@ ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hol
 ECO_THREADS = 8
 # every net on a scan-enable pin routed again from the start, as in the slice
 ECO_REROUTE_SCAN_ENABLE = 1
+# Both mends of R33's last routing ended at its 187 violations, 50 minutes
+# for nothing, so the top leaves them to the finish stage, which clears
+# their neighbours too.
+ECO_ROUTE_MENDS = 0
 # every signal net routed again on its guides after the repairs, the clock
 # nets' wires kept
 ECO_ROUTE_ALL = 1
