@@ -123,6 +123,10 @@ R34   fpc_slice    f0f91a2  R31 built again from  +16.3     0        +4.1       
                             a clean folder, ECO,
                             views (ECO's last
                             extraction)
+R35   fpc_slice    09cdb1f  R34 built again from  +16.3     0        +4.1        none       0     10,284
+                            a clean folder, ECO,
+                            views (ECO's last
+                            extraction)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -202,4 +206,8 @@ files of its second sign-off run, and its DRC column counts the
 violations that the ECO's last detailed routing left.
 R34 is the slice built from synthesis to its views in an empty build
 folder on commit f0f91a2, on the flow's thread counts; its slacks are the
+ECO's last extraction in the functional mode.
+R35 is the slice built from synthesis to routing in an empty build folder
+on commit 22a3a36's flow and its ECO on 09cdb1f, on the flow's thread
+counts, the ECO resumed once from its eighth session; its slacks are the
 ECO's last extraction in the functional mode.

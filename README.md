@@ -32,15 +32,17 @@ port-register skew (55.9 ps against 55.6 ps on ten AXI4 write-response
 registers behind one clock gate) before the machine ran out of memory, and
 the ECO's last routing left 187 violations on scan-enable nets. The build
 folders of R31 and R33 were then lost with the machine, before a second
-sign-off run of the top gave a verdict. R34 built the slice again in an
-empty folder on commit f0f91a2 and repeated every figure of R31's record
-(setup +16.3 ps, hold +4.1 ps, way leads, no routing violation); its
-sign-off was not run again. The top is being built again on R34's views.
-Its flow now ends with a finish stage after the ECO, which sets the
-clocks of port registers too far from the mean flop and routes the ECO's
-remaining violations again with their neighbours; that stage has run only
-in trials (the flow scripts' example design, and its clock and timing
-sessions on R34's slice), not yet on the top. The flat timing, the figures
+sign-off run of the top gave a verdict. R34 and then R35 (commit 09cdb1f,
+on a machine that came up empty again) built the slice again in an empty
+folder and repeated every figure of R31's record (setup +16.3 ps, hold
++4.1 ps, way leads, no routing violation). The top is being built again
+on R35's views, and the slice's sign-off was started again on R35; neither
+had ended when this was written (R35 record). The top's flow ends with a finish
+stage after the ECO, which sets the clocks of port registers too far from
+the mean register and routes the ECO's remaining violations again with
+their neighbours. Its port measure is now sign-off's (48.5 ps on R35's
+slice as a trial, where the earlier measure gave 76.9 ps), and the stage
+has not yet run on the top. The flat timing, the figures
 and the netlist simulations below are of R33. The open items are in
 `signoff/pending` and below. The RTL was frozen at commit f00bf86; the
 changes since, each with its reason, are listed in the specification (RTL
@@ -129,18 +131,22 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* The top built again on R34's views (`make top-finish`): routing, the ECO
-  (about 3.6 hours on eight threads, kept after each session so that a
-  stopped run goes on from the last one), and the finish stage's first run
-  on the top. Its port-register measure is to be set beside sign-off's on
-  the same layout before its swaps are trusted. Then the top's sign-off
-  alone (`signoff run -j 8 --record`, about four hours with DRC), the
-  slice's sign-off again on R34, flat timing, figures, netlist simulations
-  and the hand-off.
+* The top built again on R35's views (`make top-finish`): placement to
+  routing, the ECO (about 3.6 hours on eight threads in R33, less the
+  50 minutes of route retries that it no longer makes, kept after each
+  session so that a stopped run goes on from the last one), and the finish
+  stage's first run on the top. Then the top's sign-off alone
+  (`signoff run -j 8 --record`, about four hours with DRC), the slice's
+  sign-off on R35, flat timing, figures, netlist simulations and the
+  hand-off. A clean build of both levels and their sign-off takes about
+  15 hours, so it needs more than one working session on a machine that
+  keeps its build folder.
 * The flat timing's hold miss of 1.0 ps in the test modes at the fast
-  corner (column 0's ring_clk pins against its clk pins), which R33's
-  ring_clk column session did not close; a larger lag gained about 0.2 ps
-  a picosecond on R28, so it has no fix yet.
+  corner on the ring node's request into the core's synchronizer. The
+  slice alone has 21.3 ps there after its ECO, and the top takes about
+  22 ps from it through the derates on the slice's two separate column
+  trees (R35 record). A hold margin on that pin in the slice's test modes
+  is the planned fix, after the next flat run is read.
 * The slice's utilization (R31 57.9%, R29 57.8%, against 57%). Six trials did not take
   back the 159 um2 without losing setup or hold (R26, R30); the best, BUFx8
   and BUFx4 in the gated subtrees, would take back about 89 um2.
