@@ -92,11 +92,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A macro's buffer switches every cycle into a large pin. Placed at the pin,
-# it lands at the end of a row cut short by the macro's halo, and its
-# current runs along some um of M1 and M2 rail to the nearest strap (4.7 mV
-# at the LRU file's buffer in R15a). It stands under the nearest pair of M5
-# straps that crosses a row beside the pin instead.
+# a macro's buffer switches every cycle into a large pin. placed at the
+# pin, it lands at the end of a row cut short by the macro's halo, and its
+# current runs along some um of M1 and M2 rail to the nearest strap. it is
+# placed under the nearest pair of M5 straps that crosses a row beside the
+# pin instead.
 proc strap_centers {name} {
   set centers {}
   foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
@@ -462,10 +462,9 @@ foreach gate $gates {
 }
 puts [format "clock gates within %.1f ps of the mean flop" $worst]
 
-# The feeds come in steps of one tree buffer, and a gate left between two
-# steps stays early: two of the request queue's gates at 23 ps ahead of the
-# mean put its port registers 63.6 ps ahead of the ports' mean on R22's
-# extraction, against sign-off's 55.6 ps. Such a gate gets delay buffers
+# the feeds come in steps of one tree buffer, and a gate left between two
+# steps stays early, enough to take its port registers past the
+# specification's 55.6 ps (63.6 ps, R22). such a gate gets delay buffers
 # ahead of its clock pin, one at a time while each brings it nearer.
 set trimmed 0
 foreach gate $gates {

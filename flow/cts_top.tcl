@@ -2,16 +2,16 @@ source flow/stage.tcl
 read_placement_views $::env(OUT)/5_place.odb
 set block [ord::get_db_block]
 
-# The clock wires are estimated with the per-um figures of the routed
-# trunks, whose horizontal runs lie on M6. With M5's figures the top's
-# own tree came out 32 ps slower than extracted and the root to the
-# eastern column muxes 17 ps slower (R20).
+# clock wires are estimated with the per-um figures of the routed trunks,
+# whose horizontal runs lie on M6. M5's figures make the top's own tree
+# 32 ps slower than extracted (R20).
 set_wire_rc -clock -resistance $::env(CTS_CLOCK_WIRE_RES) -capacitance $::env(CTS_CLOCK_WIRE_CAP)
 
-# The tree builder gets only the nets below the clock muxes and the clock
-# gates. Given the root as well, it balanced the muxes' branches against the
-# slices' insertion delay with chains of delay buffers, and the top's flops
-# ended about 1 ns after the clock pin. The root nets are buffered as wires.
+# the tree builder gets only the nets below the clock muxes and the clock
+# gates. given the root as well, it balances the muxes' branches against
+# the slices' insertion delay with chains of delay buffers, which puts the
+# top's flops about 1 ns after the clock pin. the root nets are buffered as
+# wires.
 set tree_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -23,10 +23,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The lockup gates stand in the controller at the west edge and their
-# latches at the column boundaries, 180 to 550 um east; unbuffered, six
-# latch clock pins saw 153 ps of slew (R18). The divider's own registers
-# hang on test_clk, which gets a tree of its own.
+# the lockup gates stand in the controller at the west edge and their
+# latches at the column boundaries, 180 to 550 um east, too far to leave
+# unbuffered (153 ps of slew, R18). the divider's own registers hang on
+# test_clk, which gets a tree of its own.
 lappend tree_nets [[[$block findBTerm test_clk] getNet] getName]
 puts "nets given to the tree builder: [llength $tree_nets]"
 
@@ -109,12 +109,11 @@ proc leaf_nets {clock} {
   return [dict keys $nets]
 }
 
-# The tree builder clustered the spine's sparse flops over up to 270 um,
-# and their clock pins saw 200 ps of slew. A leaf net whose registers
+# the tree builder clusters the spine's sparse flops over up to 270 um,
+# which is too wide for their clock pins' slew. a leaf net whose registers
 # spread wider than a cluster is split by place, each further group behind
-# a buffer of its own at its centre. Clock gates count as the leaf's sinks
-# too: R23's leaves held gates up to 207 um apart, with 110 to 136 ps of
-# slew at their clock pins and up to 82 ps at the flops behind them.
+# a buffer of its own at its centre. clock gates count among the leaf's
+# sinks, since a leaf can hold gates as far apart as its flops.
 set span_limit $::env(CTS_LEAF_SPAN_UM)
 set splits 0
 foreach clock {clk ring_clk} {
@@ -180,22 +179,21 @@ foreach clock {clk ring_clk} {
 }
 puts "leaf groups split off: $splits"
 
-# Long wires are buffered only once the leaves are split. Buffered first,
-# a register that the tree builder had clustered 260 um from its leaf
-# buffer sat alone behind two wire buffers, where the split could not see
-# it, and ten such clock pins had 131 ps of slew at sign-off (R23).
+# long wires are buffered only once the leaves are split, because a
+# register far from its leaf buffer would otherwise sit alone behind wire
+# buffers, where the split cannot see it
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 
-# The port budgets count from the registers' mean clock arrival, with a
-# minimum of zero, so an input register clocked at the mean needed four or
+# the port budgets count from the registers' mean clock arrival with a
+# minimum of zero, so an input register clocked at the mean needs four or
 # five delay cells a bit (R09), and an output register little less.
-# Registers behind the data ports are clocked ahead of the mean (inputs) or
-# after it (outputs) by CTS_PORT_LEAD_PS at the slow corner. Sign-off holds
-# them within 55.6 ps of the mean of all registers, and R11's lead of 35 ps,
-# taken from the leaf nets' target rather than that mean, put them up to
-# 66 ps from it.
+# registers behind the data ports are clocked ahead of the mean (inputs) or
+# after it (outputs) by CTS_PORT_LEAD_PS at the slow corner. the lead is
+# taken from the mean of all registers, not from the leaf nets' target,
+# because the specification holds port registers within 55.6 ps of that
+# mean.
 proc port_registers {direction} {
   set names {}
   foreach port [get_ports $::env(CTS_PORT_PATTERNS)] {
@@ -265,8 +263,7 @@ proc mean_flop_latency {clock property} {
 # holds the port registers to the mean of all registers, not to that
 # quantile, so a leaf of port registers is brought to the mean of the top's
 # flops moved by the port lead instead, to the nearest buffer, and the mean
-# is taken again each round. Brought no later than the target instead, the
-# input registers spread to 58 ps ahead of the mean after global routing.
+# is taken again each round.
 set balance_master $::env(CTS_COLUMN_DELAY_BUFFER)
 set balanced 0
 foreach clock {clk ring_clk} {
@@ -407,9 +404,8 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   # a gate whose registers are already ahead of the mean stays where it is
   set steps [move_up $iterm $pins [expr {$goal + $::env(CTS_PORT_LEAD_PS)}]]
 
-  # Moved onto a trunk net, a gate can stand far from its driver: R23's
-  # _38849_ stood 120 um from it with 110 ps of slew at its clock pin. Such
-  # a gate gets a driver of its own beside it, which moves up in its place.
+  # a gate moved onto a trunk net can stand far from its driver, so it gets
+  # a driver of its own beside it, which moves up in its place
   set driver [[$iterm getNet] getFirstOutput]
   if {$steps && $driver ne "NULL"} {
     lassign [[$driver getInst] getLocation] driver_x driver_y
@@ -714,13 +710,11 @@ proc remove_cells {cells count} {
   return $cells
 }
 
-# The slices' own insertion delay can exceed what the root leaves a
-# column: with views that carry the slice's wires (250.6 ps of clk
-# insertion at the slow corner), column 3's slices came 16.4 ps (slow) and
-# 35.7 ps (fast) after the top's flops with a single delay buffer of their
-# own. Delay buffers after the top's clk mux then bring the top's flops
-# later, until every column with one delay buffer is ahead of them at both
-# corners, and the columns are solved against that.
+# the slices' own insertion delay can exceed what the root leaves a
+# column, as it does on views that carry the slice's wires. delay buffers
+# after the top's clk mux then bring the top's flops later, until every
+# column with one delay buffer is ahead of them at both corners, and the
+# columns are solved against that.
 set slow_lib [lsearch -inline $::env(PLACE_BLOCK_LIBS) *_slow.lib]
 set fast_lib [lsearch -inline $::env(PLACE_BLOCK_LIBS) *_fast.lib]
 
@@ -762,12 +756,12 @@ while {$latest > -$::env(CTS_COLUMN_TOLERANCE_PS) && $top_delays < 12} {
 }
 puts [format "clk delay buffers after the top's mux: %d; latest column with one delay buffer %+.1f ps" $top_delays $latest]
 
-# In the test modes the phase reaches the top's clk and ring_clk muxes
-# together. The top's ring registers hang on a far smaller tree than its
+# in the test modes the phase reaches the top's clk and ring_clk muxes
+# together. the top's ring registers hang on a far smaller tree than its
 # clk registers, and each column's ring_clk delay is solved against them,
-# so each slice's ring_clk pin had the phase 90 to 114 ps before its clk pin
-# (R11, flat timing). Delay buffers after the top's ring_clk mux bring its
-# registers as far below the mux as clk's are.
+# which would put each slice's ring_clk pin well ahead of its clk pin in
+# test. delay buffers after the top's ring_clk mux bring its registers as
+# far below the mux as clk's are.
 proc depth_below_mux {port} {
   set mux [get_pins u_test_clock.u_top_${port}_mux.u_mux/Y]
   set depth {}
@@ -966,14 +960,12 @@ foreach port {clk ring_clk} {
   }
 }
 
-# In the test modes one phase reaches both muxes of a column, and the
-# slice is timed with it at both clock pins together. The ring_clk columns
-# carried 2 to 5 more delay buffers after their muxes than the clk columns,
-# and flat timing of R23 found each slice's ring_clk pin 72 to 93 ps after
-# its clk pin, with hold failing inside the slices by up to 47.2 ps. Delay
-# buffers of a ring_clk column move from after its mux to its functional
-# input, which keeps the functional arrival, until the paths below the two
-# muxes match.
+# in the test modes one phase reaches both muxes of a column, and the
+# slice is timed with it at both clock pins together. a ring_clk column
+# carries more delay buffers after its mux than the clk column, which puts
+# its slices' ring_clk pins after their clk pins in test. delay buffers of a
+# ring_clk column move from after its mux to its functional input, which
+# keeps the functional arrival, until the paths below the two muxes match.
 proc below_mux {column port} {
   set mux [get_pins u_test_clock.u_col${column}_${port}_mux.u_mux/Y]
   set total 0.0

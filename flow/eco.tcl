@@ -185,10 +185,9 @@ proc read_touched_estimates {} {
   read_with_estimates $placed $routed
 }
 
-# The port buffers are kept from the resizer, which would take them out in
-# a setup repair. In a hold repair it then found no load to buffer behind a
-# port whose only load is its kept buffer and stopped (RSZ-3009, R23 at
-# m_axi_rdata[208]), so they are free while hold is repaired.
+# port buffers are kept from the resizer, which would remove them in a
+# setup repair. hold repair stops with RSZ-3009 at a port whose only load is
+# a kept buffer, so they are freed while hold is repaired.
 proc keep_port_buffers {keep} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match port_buffer_* [$inst getName]]} {
@@ -218,10 +217,10 @@ proc repair_all {setup_margin args} {
   read_touched_estimates
 }
 
-# A net over its slew or load limit has the farther half of its loads,
-# by distance from the driver, moved behind a buffer (ECO_SPLIT_BUFFER) at
-# their centre, or all of them where it has fewer than four. Clock nets are left to the tree: in R18 a split put half of
-# a lockup latch column's clock pins behind a data buffer.
+# a net over its slew or load limit has the farther half of its loads, by
+# distance from the driver, moved behind a buffer (ECO_SPLIT_BUFFER) at
+# their centre. clock nets are left to the tree, because a split would put
+# clock pins (a lockup latch column's, for one) behind a data buffer.
 proc split_slew_nets {} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
@@ -265,9 +264,9 @@ proc split_slew_nets {} {
       incr sy [lindex $load 3]
     }
 
-    # A net of fewer than four loads (a scan hop, R20) has every load put
-    # behind one buffer halfway along, which halves the wire that the
-    # driver sees.
+    # a net of fewer than four loads (such as a scan hop) has every load
+    # put behind one buffer halfway along, which halves the wire that the
+    # driver sees
     if {[llength $loads] < 4} {
       set far $loads
       set sx 0
@@ -295,11 +294,10 @@ proc split_slew_nets {} {
   }
 }
 
-# A clock gate whose enable misses setup takes the SLVT cell of its size,
-# which has the same footprint and pins. The resizer leaves clock gates
-# alone, and the kit's ICGx1 at the slow corner asks for 68 to 77 ps of
-# setup on an enable that arrives with 84 ps of slew (the miss-status
-# entries' gates in R17), on a path launched from a flop clocked about
+# a clock gate whose enable misses setup takes the SLVT cell of its size,
+# which has the same footprint and pins. the resizer leaves clock gates
+# alone, and at the slow corner the kit's ICGx1 needs 68 to 77 ps of setup
+# on an enable with 84 ps of slew (R17), launched from a flop clocked about
 # 150 ps after the gate.
 proc speed_gate_enables {margin} {
   set swapped 0
@@ -374,16 +372,16 @@ proc insert_cell {master load name} {
   return $cell
 }
 
-# A buffer (ECO_PORT_BUFFER) at each signal port whose net reaches an input
-# pin of anything but a buffer (an input port's logic or an output port's
-# internal loads), and at each output driven by logic other than a register
-# (R20: ring_out_valid). A fixed list missed ports whose buffers repair had taken
-# out or whose loads hold repair had split (R18: ring_in_node[3], rst_n).
-# Clock ports are left to the tree. The buffer is made by odb for the
-# reason that insert_cell gives and kept from the resizer. The port's net
-# keeps the port and the cells move to the new net: with the port on the
-# new net, an output's old net kept the port's name, and the written netlist
-# had the port driven twice through a loop (R18).
+# a buffer (ECO_PORT_BUFFER) goes at each signal port whose net reaches an
+# input pin of anything but a buffer (an input port's logic or an output
+# port's internal loads), and at each output driven by logic other than a
+# register (ring_out_valid, for one). the ports are found on the netlist as
+# it stands, because repair can remove a port's buffer or split its loads.
+# clock ports are left to the tree. the buffer is made by odb for the
+# reason that insert_cell gives and kept from the resizer. the port stays on
+# its net and the cells move to the new net, because an output moved to a
+# new net leaves its name on the old one, and the written netlist then
+# drives the port twice through a loop.
 proc buffer_ports {} {
   set block [ord::get_db_block]
   set buffered {}
@@ -436,16 +434,14 @@ proc buffer_ports {} {
   step "port buffers: [llength $buffered] ([join $buffered { }])"
 }
 
-# A hold cell on a path that fails setup, between the endpoint and the gate
-# where the path that needed the delay comes in, delays both (R22: two
-# HB4xp67, 233 ps, after the gates where the set compare's select meets the
-# fill's fingerprint). Such cells move ahead of that gate's input on the
-# short path, the same cells in the same order.
 # a pin by its full name, whose brackets get_pins would read as a pattern
 proc exact_pin {name} {
   return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
 }
 
+# a hold cell on a setup-failing path, between the endpoint and the gate
+# where the short path comes in, delays both paths. such cells move ahead of
+# that gate's input on the short path, the same cells in the same order.
 proc move_hold_cells {} {
   # a path end lives only until the next search, so names are kept
   set endpoints [lmap end [sta::find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
@@ -467,10 +463,8 @@ proc move_hold_cells {} {
     while {$index < [llength $long] && $index < [llength $short] && [lindex $long $index] eq [lindex $short $index]} {
       incr index
     }
-    # A path that is its own hold path has no other input to take the hold
-    # cells, so they are taken out and hold is mended after the moves (R23:
-    # fw_in[93] missed setup by 14.6 ps through a 161 ps HB4 cell where
-    # hold had 59 ps to spare without it).
+    # a path that is its own hold path has no other input to take the hold
+    # cells, so they are taken out and hold is mended after the moves
     if {$index >= [llength $long] || $index >= [llength $short]} {
       foreach pin_name $long {
         set pin [exact_pin $pin_name]
@@ -619,8 +613,8 @@ proc way_lead {way} {
   return [expr {[mean_flop_latency] - [get_property [way_clock_pin $way] arrival_max_rise]}]
 }
 
-# distance from the window's middle, and a lead outside the window always
-# worse than one inside (R19's leads session kept a way at 50.6 ps)
+# distance from the window's middle, with every lead outside the window
+# scored worse than any lead inside it
 proc lead_error {lead} {
   set outside [expr {max(0.0, $::env(ECO_LEAD_MIN_PS) - $lead, $lead - $::env(ECO_LEAD_MAX_PS))}]
   return [expr {1000.0 * $outside + abs($lead - ($::env(ECO_LEAD_MIN_PS) + $::env(ECO_LEAD_MAX_PS)) / 2.0)}]
@@ -649,11 +643,10 @@ proc way_clock_buffer {way} {
   return [[[[sta::sta_to_db_pin [way_clock_pin $way]] getNet] getFirstOutput] getInst]
 }
 
-# A way's clock buffer and its feed each clock that way alone, and on R25
-# one threshold step of the way buffer moved a lead by 13.5 ps, more than
-# the 10 ps window, so ways 2 and 3 sat 1 ps outside it either way. The
-# feed and a buffer above the feeds of several ways, where it drives
-# nothing else, are searched with it.
+# a way's clock buffer and its feed clock that way alone. one threshold step
+# of the way buffer can move a lead by more than the 10 ps window (13.5 ps,
+# R25), so the feed and a buffer above the feeds of several ways, where it
+# drives nothing else, are searched with it.
 proc threshold_variants {cell} {
   regsub {_ASAP7_75t_[A-Z]+$} [[$cell getMaster] getName] {} size
   set variants {}
@@ -797,13 +790,12 @@ proc set_group_thresholds {upper ways} {
   return $swapped
 }
 
-# Detailed routing can still cost a path its margin from the global
-# routes: on R31 the repair there left +2.0 ps, and the route took it to
-# -15.2 ps through an OAI21x1 whose net had grown to 24 fF. The resizer on
-# the routed layout stopped with signal 11 or EST-0104 in each of its moves,
-# so the last session speeds up failing paths by threshold voltage, which
-# moves no wire: the worst path's cell whose faster variant gains most,
-# with hold met over every mode, takes it, until setup has its margin.
+# detailed routing can still cost a path the margin it had on the global
+# routes, and the resizer on the routed layout stops with signal 11 or
+# EST-0104. the last session therefore speeds up failing paths by threshold
+# voltage, which moves no wire. the worst path's cell whose faster variant
+# gains most, with hold met over every mode, takes it, until setup has its
+# margin.
 proc faster_variants {cell} {
   regexp {^(.*)_ASAP7_75t_([A-Z]+)$} [[$cell getMaster] getName] -> size vt
   set variants {}
@@ -911,10 +903,9 @@ proc trim_way_leads {} {
         lappend ::edited [$feed getName] [$upper getName]
         step "  $name: clock buffer fed from [$upper getName]"
 
-        # After a second buffer the way's clock buffer is that one, and its
-        # feed is the first, which then drove nothing: its one-pin net
-        # stopped detailed routing (DRT-0222, R31), so a feed left without a
-        # load is taken out.
+        # behind a second buffer the feed is the first buffer, which now
+        # drives nothing. its one-pin net stops detailed routing (DRT-0222),
+        # so a feed left without a load is taken out.
         if {[llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
           set unused [$feed_driver getInst]
           step "  $name: [$unused getName] drives nothing now and is taken out"
@@ -1038,8 +1029,8 @@ proc pin_offsets {column port reference lag} {
 }
 
 # The touched nets lose their wires and get global routes of their own.
-# Incremental global routing, started before the edits, stopped
-# repair_timing with GRT-0703, so the nets are named to the router instead.
+# Incremental global routing started before the edits stops repair_timing
+# with GRT-0703, so the nets are named to the router instead.
 # A net whose guides the router changed loses its wires too. The names of
 # both kinds are returned.
 proc guide_boxes {net} {
@@ -1080,12 +1071,10 @@ proc route_globally {touched} {
   return $names
 }
 
-# The router found no access point (DRT-1231) on scan-enable pins of nets
-# that kept their wires, each only once a worker ripped the net up, and
-# each stop cost a restart, so a level with ECO_REROUTE_SCAN_ENABLE routes
-# every net on a scan-enable pin again from the start. In the top's full
-# spine those nets carried 325 of R18's 363 routing violations, but with
-# their wires kept the same routing stopped at 2,083.
+# the router finds no access point (DRT-1231) on scan-enable pins of nets
+# that keep their wires, each only once a worker rips the net up, and each
+# stop costs a restart. a level with ECO_REROUTE_SCAN_ENABLE therefore
+# routes every net on a scan-enable pin again from the start.
 proc clear_scan_enable_nets {} {
   set scan_enable 0
   if {[info exists ::env(ECO_REROUTE_SCAN_ENABLE)] && $::env(ECO_REROUTE_SCAN_ENABLE)} {
@@ -1114,11 +1103,10 @@ proc record_routed_terms {names} {
   }
 }
 
-# Routed around standing wires, the scan-enable nets of R28's repair on the
-# routed layout ended with 113 violations against supply straps and clock
-# wires, which 60 iterations did not move. With the wires of the 44 signal
-# and clock nets named in them cleared, a second routing ended with none,
-# so a route that ends with violations is run again that way.
+# violations of nets routed around standing wires, against supply straps
+# and clock wires, do not move with more iterations. a route that ends with
+# violations is run again with the wires of every signal and clock net named
+# in them cleared.
 proc clear_violating_nets {} {
   set block [ord::get_db_block]
   set report [open $::eco/route_drc.rpt]
@@ -1190,9 +1178,8 @@ proc read_routed_layout {{mode func}} {
   report_slacks "routed layout after the ECO, extracted parasitics"
 }
 
-# Extraction runs in a session of its own. After it, in the same session,
-# the detailed router kept none of the standing wires and met about two
-# million violations in its first pass.
+# extraction runs in a session of its own, because a detailed route after
+# it in the same session keeps none of the standing wires
 if {$::env(ECO_MODE) eq "extract"} {
   read_layout $::env(OUT)/final.odb
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -1240,10 +1227,10 @@ if {$::env(ECO_MODE) eq "extract"} {
   read_touched_estimates
   report_slacks "hold buffers taken out"
 
-  # Repaired cells are timed again on their legal places, and another round
-  # runs while setup or hold fails there. The margins cover the difference
-  # between this extraction and sign-off's (8 ps of setup and 4% of slew
-  # on R13).
+  # repaired cells are timed again on their legal places, and another round
+  # runs while setup or hold fails there. the margins cover the difference
+  # between this extraction and sign-off's (8 ps of setup and 4% of slew,
+  # R13).
   for {set round 1} {$round <= 3} {incr round} {
     repair_all $::env(ECO_SETUP_MARGIN_PS)
     set setup [sta::worst_slack_cmd max]
@@ -1306,15 +1293,14 @@ if {$::env(ECO_MODE) eq "extract"} {
   step [format "setup %.1f ps, hold %.1f ps over every mode, %d slew or load violations" \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew]
 
-  # The touched nets are repaired again on their global routes, since a
-  # repair judged on placement estimates lost 10 to 35 ps on the routes'
-  # detours (R15a, R15b). Buffers are kept, because the test modes' hold
-  # buffers are among them. The resizer buffers a net on its own estimate,
-  # shorter than the route, so it left a 36-pin net's loads at 328 ps
-  # (R15a) even with a 20% margin, and a net over its slew or load limit on
-  # its route is split first. Global routing again in the same session, or
-  # incrementally under the resizer, stopped with signal 11, so the nets
-  # that this repair touches are routed globally by the next session.
+  # the touched nets are repaired again on their global routes, because
+  # placement estimates miss the routes' detours by 10 to 35 ps (R15a,
+  # R15b). buffers are kept, since the test modes' hold buffers are among
+  # them. the resizer buffers a net on its own estimate, which is shorter
+  # than the route, so a net over its slew or load limit on its route is
+  # split first. global routing again in the same session, or incrementally
+  # under the resizer, stops with signal 11, so the nets that this repair
+  # touches are routed globally by the next session.
   if {$::env(ECO_MODE) eq "reroute_repair"} {
     # A way SRAM outside its lead window on the global routes is set again
     # first, so that the repair below times the clocks as they will stay.
@@ -1357,11 +1343,10 @@ if {$::env(ECO_MODE) eq "extract"} {
 
   clear_scan_enable_nets
 
-  # In the top's spine the ECO's nets had to find room between standing
-  # wires, and routing stopped at 363 violations (R18), where the whole route
-  # on the same guides had none. A level with ECO_ROUTE_ALL routes every
-  # signal net again on its guides; the clock nets keep their wires, so that
-  # the tree's skew stays as the repairs timed it.
+  # a level with ECO_ROUTE_ALL routes every signal net again on its guides,
+  # because in the top's spine the ECO's nets find no room between standing
+  # wires (363 violations, R18). clock nets keep their wires, so that the
+  # tree's skew stays as the repairs timed it.
   if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
     set cleared 0
     foreach net [$block getNets] {
@@ -1377,12 +1362,11 @@ if {$::env(ECO_MODE) eq "extract"} {
 
   write_routed
 } elseif {$::env(ECO_MODE) eq "routed_repair"} {
-  # Routed again as a whole, some nets that no repair touched came out
-  # longer than their global routes, and 12 of their pins ended over the
-  # slew limit at sign-off (R20, up to 424 ps). On the routed layout's
-  # extraction hold cells are moved off failing setup paths, nets over their
-  # limits are split or their drivers sized, and only the nets that this
-  # touches are routed again, around the standing wires.
+  # a full route can leave nets that no repair touched longer than their
+  # global routes and over the slew limit. on the routed layout's extraction
+  # hold cells are moved off failing setup paths, nets over their limits are
+  # split or their drivers sized, and only the nets that this touches are
+  # routed again, around the standing wires.
   set base_spef $eco/routed.spef
   read_routed_layout
   set block [ord::get_db_block]
@@ -1393,13 +1377,12 @@ if {$::env(ECO_MODE) eq "extract"} {
   set edited {}
   set routed_terms [dict create]
 
-  # The route can move the mean flop's clock. On R31 it took way 1 from 42.6
-  # to 57.6 ps ahead, where its buffer's threshold variants gave 34.7 ps or
-  # more than 57.6, so a way outside its window takes the buffer size that
+  # the route can move a way's lead further than its buffer's threshold
+  # variants reach, so a way outside its window takes the buffer size that
   # suits it here, judged on the extracted wires, and the last session sets
-  # the thresholds again. This comes ahead of the slew repair, after which a
-  # resize stopped the session with signal 11 in the global router's
-  # callback (R31).
+  # the thresholds again. this comes ahead of the slew repair, because a
+  # resize after it stops the session with signal 11 in the global router's
+  # callback.
   if {[info exists ::env(ECO_LEAD_MACRO)]} {
     set outside 0
     foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
@@ -1449,14 +1432,12 @@ if {$::env(ECO_MODE) eq "extract"} {
   }
   write_routed
 } elseif {$::env(ECO_MODE) eq "leads"} {
-  # The way leads are set on the touched clock nets' global routes, and
-  # detailed routing moved two ways 13 to 14 ps outside their window (R17b:
-  # a clock net estimated at 17.7 fF was extracted at 10.9 fF). On the
-  # routed layout the buffers that clock a way and nothing else take the
-  # threshold voltages of their sizes that bring the leads nearest the
-  # window's middle. The kit's threshold variants share their geometry, so
-  # no wire moves, and only the fill is placed again, since it follows its
-  # neighbours' implant.
+  # detailed routing can move a way well outside the lead window set on the
+  # global routes (13 to 14 ps, R17b). on the routed layout the buffers that
+  # clock a way and nothing else take the threshold voltages of their sizes
+  # that bring the leads nearest the window's middle. the kit's threshold
+  # variants share their geometry, so no wire moves, and only the fill is
+  # placed again, since it follows its neighbours' implant.
   read_routed_layout
   set before [dict create]
   foreach way [get_cells -filter "ref_name == $::env(ECO_LEAD_MACRO)"] {
@@ -1478,14 +1459,13 @@ if {$::env(ECO_MODE) eq "extract"} {
   remove_fillers
   write_routed
 } elseif {$::env(ECO_MODE) eq "ring_columns"} {
-  # The columns session moves the clk columns alone, and on R28 it left
-  # column 0's ring_clk pins 49 ps ahead of their clk pins at the fast
-  # corner in shift, where flat timing then missed hold by 12 ps from the
-  # ring node's request into the core's synchronizer. Each ring_clk column
-  # is brought to its slices' clk pins in the shift mode, on the same
-  # extraction, again by threshold voltages alone. With the pins together
-  # that path still missed by 4.1 ps, from the derates on the two columns'
-  # own 200 ps, so the ring_clk pins are set a little after the clk pins.
+  # the columns session moves the clk columns alone, which can leave a
+  # slice's ring_clk pins ahead of its clk pins in shift, and the ring node's
+  # request into the core's synchronizer then misses hold. each ring_clk
+  # column is brought to its slices' clk pins in the shift mode, on the same
+  # extraction, again by threshold voltages alone. the ring_clk pins are set
+  # a little after the clk pins, because with the pins together the derates
+  # on the two columns' own 200 ps still leave that path 4.1 ps short (R28).
   read_routed_layout shift
   lassign $::env(ECO_PIN_COLUMN_PORTS) port reference
   set swapped 0
@@ -1501,11 +1481,11 @@ if {$::env(ECO_MODE) eq "extract"} {
   remove_fillers
   write_routed
 } elseif {$::env(ECO_MODE) eq "columns"} {
-  # The wire pairs of the column clocks run beside the spine's signal
-  # wires, and on the routed layout their coupling made the western slices
-  # 20 to 30 ps late (R20), which neither placement nor global-route
-  # estimates show. The columns are set on the extraction of the last
-  # route, because the route session lays out every signal net again. As in
+  # the wire pairs of the column clocks run beside the spine's signal
+  # wires, and on the routed layout their coupling makes the western slices
+  # late (20 to 30 ps, R20), which neither placement nor global-route
+  # estimates show. the columns are set on the extraction of the last
+  # route, because the route session lays out every signal net again. as in
   # the leads session only threshold voltages change, so no wire moves.
   read_routed_layout
   set swapped 0

@@ -173,10 +173,10 @@ if {$::env(FINISH_MODE) eq "port_clocks"} {
   remove_fillers
   write_db $finish/clocked.odb
 } elseif {[info exists timing_mode]} {
-  # Each mode and corner is timed on the finished clocks for the log, the
-  # routed wires unchanged. It does not stop the stage, since on R34's slice
-  # this session's shift hold at the fast corner read -9.5 ps where R31's
-  # sign-off passed.
+  # each mode and corner is timed on the finished clocks for the log, the
+  # routed wires unchanged. a failure here does not stop the stage, because
+  # this session's shift hold at the fast corner disagrees with sign-off's
+  # (-9.5 ps on a slice that passes sign-off, R34).
   read_layout $finish/clocked.odb
   estimate_parasitics -placement
   read_spef -corner $corner $eco/routed.spef

@@ -96,10 +96,9 @@ def clear_near(found, radius):
     return cleared
 
 
-# The router's own reports are read, the ECO's last one first. A check of
+# the router's own reports are read, the ECO's last one first. a check of
 # the whole layout in a fresh session (drt::check_drc) also reports false
-# markers at its tiles' edges, 302 of them on R31's slice, which the router
-# reported clean.
+# markers at its tiles' edges, where the router reports none.
 found = violations(f"{out}/eco/route_drc.rpt")
 step(f"{len(found)} violations left by the ECO's last routing")
 for attempt, radius in enumerate(radii, 1):

@@ -43,12 +43,11 @@ def place_near(inst, x, y, step, taken):
     taken.append(inst.getBBox())
 
 
-# The bus has its first stage at the west edge and its second at the east
-# edge. Left to the placer, the first stage spread up to 219 um from its
-# ports (R23), since a register between two far pins costs no wire
-# wherever it stands on the line, and the long wire then missed setup. Each
-# register stands in the row of its port, as near the edge as a free site
-# allows.
+# the bus has its first stage at the west edge and its second at the east
+# edge. a register between two far pins costs the placer the same wire
+# wherever it stands on the line, so it can drift far from its port, and
+# the long wire then misses setup. each register is placed in the row of
+# its port, as near the edge as a free site allows.
 taken = [inst.getBBox() for inst in block.getInsts() if inst.isPlaced()]
 sides = [("fw_in", "west_q", core.xMin() + margin, site_width),
          ("fw_out", "east_q", core.xMax() - margin, -site_width)]

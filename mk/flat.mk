@@ -22,10 +22,10 @@ FLAT_SPEF_fast = FF
 FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS)))
 FLAT_STA = sta -no_init -no_splash -threads 1 -exit
 
-# A session holds about 2 GB and 5 times its parasitics files (the top's and
-# eight times the slice's): 5.3 GB at most with R08's and R11's routed
-# parasitics, 746 MB; fewer sessions run at once when the memory would not
-# hold FLAT_JOBS of them.
+# a session holds about 2 GB plus 5 times its parasitics files (the top's
+# and eight times the slice's), 5.3 GB at most on 746 MB of routed
+# parasitics (R08, R11). fewer sessions run at once when the memory would
+# not hold FLAT_JOBS of them.
 FLAT_MB_BASE = 2048
 FLAT_MB_PER_SPEF_MB = 5
 

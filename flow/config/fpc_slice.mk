@@ -61,9 +61,9 @@ CTS_MACRO_LEAD_MAX_PS = 50
 CTS_MACRO_PS_PER_UM = 0.4
 CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-# A clock gate's flops lie scattered among other entries' flops, and 40 um
-# clusters gave its leaves 100 to 166 um of wire and up to 253 ps of slew at
-# the flops (R08), against 60 ps.
+# a clock gate's flops lie scattered among other entries' flops, so the
+# clusters are small (40 um clusters gave up to 253 ps of slew at the flops
+# against the specification's 60 ps, R08)
 CTS_CLUSTER_SIZE = 16
 CTS_CLUSTER_DIAMETER_UM = 20
 CTS_MACRO_BUFFER = BUFx8_ASAP7_75t_L
@@ -108,7 +108,7 @@ ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 ECO_SETUP_MARGIN_PS = 15
 ECO_SLEW_MARGIN_PCT = 10
 # the setup margin of the repair on the touched nets' global routes, which
-# came within 4 ps of sign-off's extraction on R15a
+# come within 4 ps of sign-off's extraction (R15a)
 ECO_ROUTE_SETUP_MARGIN_PS = 10
 # the buffer that takes the farther loads of a net over its slew limit on its route
 ECO_SPLIT_BUFFER = BUFx8_ASAP7_75t_R

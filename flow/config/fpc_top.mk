@@ -13,10 +13,10 @@ FLOORPLAN_SLICE_CHANNEL_UM = 4.32
 FLOORPLAN_SPINE_UM = 70
 FLOORPLAN_CORE_MARGIN_UM = 1.08
 FLOORPLAN_SCAN_ENABLE_NET = scan_enable
-# Four rows (1.08 um) of keep-out beside the slices, so that every row lies
-# where the core straps reach; with one row, the rows next to the slices
-# were left under straps cut back by the grid's 1 um halo, and their rails
-# ran 370 to 553 um between vias (R18, 28.9% of IR drop on VDD).
+# four rows (1.08 um) of keep-out beside the slices, so that every row lies
+# where the core straps reach. with one row, the rows next to the slices lie
+# under straps cut back by the grid's 1 um halo, and their rails run 370 to
+# 553 um between vias (R18).
 FLOORPLAN_MACRO_HALO_UM = 1.08
 FLOORPLAN_ROW_MIN_UM = 14
 FLOORPLAN_TAP_DISTANCE_UM = 25
@@ -36,14 +36,14 @@ FLOORPLAN_PINS_EAST = fw_out m_axi_ar* m_axi_r* m_axi_aw* m_axi_w* m_axi_b* scan
 # power grid
 PDN_PIN_LAYER = M9
 # M8 and M9 at 12.5 um, so that a 20 um bump always covers two straps of
-# each rail; at 25 um R11 dropped 2.23% against the top's 1.8% share
+# each rail (2.23% drop at 25 um against the top's 1.8% share, R11)
 PDN_STRAPS = M5 0.12 0.072 5.4 0.3 M6 0.288 0.096 5.4 0.513 M7 0.544 0.128 10.8 2.0 M8 1.6 0.32 12.5 5 M9 1.6 0.32 12.5 5
 PDN_CONNECT = M2 M5 - M5 M6 - M6 M7 0.078 M7 M8 - M8 M9 0.114
 PDN_MACRO_CONNECT = M6 M7 0.078
 PDN_MACROS = fpc_slice
-# The core straps stop 1 um short of the slices. Ending at the slice edge,
-# the M5 straps of R16 sat beside the slices' M5 pins, and routing kept 118
-# spacing violations there.
+# core straps stop 1 um short of the slices, because M5 straps that end at
+# the slice edge sit beside the slices' M5 pins and leave spacing
+# violations there (118, R16)
 PDN_MACRO_HALO_UM = 1.0
 
 # placement
@@ -54,9 +54,9 @@ PLACE_CONSTANT_BLOCK_PINS = u_slice_?/ar_id?4? u_slice_?/wb_id?4? u_slice_?/wb_e
 PLACE_DENSITY = 0.55
 PLACE_MIN_LAYER = M2
 PLACE_MAX_LAYER = M7
-# Clock nets route on M5 to M7, so that every horizontal clock wire lies on
-# M6. Given M4 as well, the router put equal trunks on M4 and on M6, and
-# their delays to the same mux came apart by up to 50 ps.
+# clock nets route on M5 to M7, so that every horizontal clock wire lies on
+# M6. given M4 as well, the router puts equal trunks on M4 and on M6, and
+# their delays to the same mux differ by up to 50 ps.
 PLACE_CLOCK_MIN_LAYER = M5
 PLACE_SDC = constraints/fpc_top.func.sdc
 
@@ -65,7 +65,7 @@ PLACE_SDC = constraints/fpc_top.func.sdc
 # their own insertion delay at both corners
 CTS_SCRIPT = flow/cts_top.tcl
 # clock wire resistance (kohm/um) and capacitance (fF/um) of the tree
-# stage's estimates, from the extracted trunks of R20 over 50 um on M5 to M7
+# stage's estimates, from extracted trunks over 50 um on M5 to M7 (R20)
 CTS_CLOCK_WIRE_RES = 1.658e-2
 CTS_CLOCK_WIRE_CAP = 1.669e-1
 CTS_COLUMN_DELAY_BUFFER = BUFx4_ASAP7_75t_L
@@ -99,9 +99,9 @@ CTS_BALANCE_QUANTILE = 0.9
 CTS_BALANCE_TOLERANCE_PS = 20
 CTS_BALANCE_STEP_PS = 28
 # registers behind the data ports are clocked this far ahead of the mean
-# flop (inputs) or after it (outputs) at the slow corner; at 15 ps three
-# flash-bus registers at the west edge ended 57.2 ps ahead of the mean
-# against sign-off's 55.6 (R18)
+# flop (inputs) or after it (outputs) at the slow corner. 15 ps put three
+# flash-bus registers at the west edge 57.2 ps ahead of the mean, past the
+# specification's 55.6 ps (R18).
 CTS_PORT_PATTERNS = dp_* m_axi_* fw_*
 CTS_PORT_LEAD_PS = 10
 # After the tree the chains are stitched again, leaf net by leaf net, and
@@ -122,11 +122,11 @@ REPAIR_HOLD_BUFFER_PCT = 40
 ROUTE_LAYER_ADJUSTMENT = 0.25
 ROUTE_THREADS = 8
 
-# ECO on the routed top, the slice's script: functional repair with a buffer
-# at the ports that met logic directly, hold in each test mode a corner a
-# session, then routing of what they touched. Routed again as a whole, nets
-# that no repair touched came out over the slew limit (R20), so the last
-# route is extracted and repaired once more, and the columns are set last.
+# ECO on the routed top with the slice's script. functional repair with a
+# buffer at the ports that meet logic directly, hold in each test mode a
+# corner a session, then routing of what they touched. a full route leaves
+# nets that no repair touched over the slew limit, so the last route is
+# extracted and repaired once more, and the columns are set last.
 ECO_SCRIPT = flow/eco.tcl
 ECO_FILES = flow/spef_merge.py
 ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hold_capture_fast reroute_repair reroute_repair \
@@ -134,9 +134,9 @@ ECO_MODES = extract repair hold_shift_slow hold_shift_fast hold_capture_slow hol
 ECO_THREADS = 8
 # every net on a scan-enable pin routed again from the start, as in the slice
 ECO_REROUTE_SCAN_ENABLE = 1
-# Both mends of R33's last routing ended at its 187 violations, 50 minutes
-# for nothing, so the top leaves them to the finish stage, which clears
-# their neighbours too.
+# no mends, because clearing only the nets named in the violations leaves
+# them in place (187 after two mends, R33). the finish stage routes them
+# again with their neighbours.
 ECO_ROUTE_MENDS = 0
 # every signal net routed again on its guides after the repairs, the clock
 # nets' wires kept
@@ -145,7 +145,7 @@ ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 ECO_SETUP_MARGIN_PS = 15
 ECO_SLEW_MARGIN_PCT = 10
 # the setup margin of the repair on the touched nets' global routes, which
-# came within 4 ps of sign-off's extraction on R15a
+# come within 4 ps of sign-off's extraction (R15a)
 ECO_ROUTE_SETUP_MARGIN_PS = 10
 # the buffer that takes the farther loads of a net over its slew limit on its route
 ECO_SPLIT_BUFFER = BUFx8_ASAP7_75t_R
@@ -153,9 +153,9 @@ ECO_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4
 # column clocks set on the last route's extraction, slices k and k+4 behind
 # column k's mux, as the figures measure them (slow corner, late arrival)
 ECO_COLUMNS = 4
-# Measured this way, every ring_clk column of R20 stood 26 to 58 ps after
-# the mean ring register, the eastern ones too, which the figures do not
-# limit, so ring_clk is not set against the ring registers.
+# ring_clk is not set against the ring registers. measured this way its
+# columns stand 26 to 58 ps after the mean ring register (R20), which the
+# figures do not limit.
 ECO_COLUMN_PORTS = clk
 ECO_COLUMN_SLICE = u_slice_
 ECO_COLUMN_MUX = u_test_clock.u_col%c_%p_mux.u_mux
@@ -166,11 +166,12 @@ ECO_COLUMN_TOLERANCE_PS = 3
 ECO_PIN_COLUMN_PORTS = ring_clk clk
 ECO_PIN_COLUMN_LAG_PS = 10
 
-# Finish on the ECO's layout. The ECO's last routing left 187 violations
-# on scan-enable nets against the supply rails, the same ones in each of
-# its retries (R33), so they are routed again in a session of their own
-# with their neighbours. Ten AXI4 write-response registers behind one clock
-# gate were 55.9 ps ahead of the mean flop against sign-off's 55.55.
+# finish on the ECO's layout. the ECO's last routing leaves violations on
+# scan-enable nets against the supply rails that its retries do not move
+# (187, R33), so they are routed again in a session of their own with their
+# neighbours. the port registers' clocks are set first, because ten AXI4
+# write-response registers behind one clock gate came 55.9 ps ahead of the
+# mean flop against the specification's 55.55 ps (R33).
 FINISH_MODES = port_clocks timing_func_slow timing_func_fast timing_shift_slow timing_shift_fast \
   timing_capture_slow timing_capture_fast route
 FINISH_PORT_SKEW_PS = 45
