@@ -3,13 +3,12 @@ Integration notes
 
 Patmos-FPC sits between host DMA and the flash channels of the controller, with
 the deduplication engine and the register ring host on its west side and the
-DRAM interconnect on its east side. This document lists what the chip must
-provide and what it receives. Port behaviour is in the interface document.
+DRAM interconnect on its east side. Port behaviour is given in the interface
+document and is not repeated here.
 
 Figures marked R08 come from the slice's layout after its ECO and those
 marked R11 from the top's, each read by ``make handoff`` with the parasitics
-of its sign-off run. They will be replaced by the closure run's, and the
-closure columns below are filled from that run's hand-off.
+of its sign-off run.
 
 Placement and abutment
 ----------------------
@@ -34,7 +33,8 @@ request and response, the clocks, resets and test controls, ``scan_in`` and
 ``scan_out``.
 
 Inside, the eight slices stand in two rows about the spine, with 4.32 um
-plain channels between them. The spine runs from 115.02 to 185.22 um.
+plain channels between them. The spine runs from 115.02 to 185.22 um. The
+die follows from the slice's abstract (see Physical flow, Top floorplan).
 
 =========== =========== ===================
 instance    orientation origin (x, y), um
@@ -54,24 +54,18 @@ signal pins are on the south edge, alternating between M5 and M3, from 3.996
 to 177.021 um, in the order of the slice's pin order view. The abstract
 blocks M1 to M6 over the whole outline.
 
-Note that the specification (section RTL freeze) and the physical flow
-document give the top's die as 741.042 x 300.78 um. That outline was sized
-from an earlier slice of 181.44 x 114.21 um, and the R11 database is the
-one above.
-
 Power
 -----
 
 The top's supply pins are its M9 straps, 1.6 um wide, one VDD and one VSS
-strap in every 12.5 um. The chip feeds them from bumps
-on a 50 um pitch for each rail, as the specification asks (section
-Floorplan). The flow places no bumps, so the IR-drop analysis assumes a
-staggered array of 20 um bumps. Its rows are 50 um apart, the first 25 um
-from the south edge of the die. Along a row a bump stands every 25 um from
-25 um off the west edge, alternating between VDD and VSS. The first row
-starts with VDD and each following row with the other rail, so both rails
-reach every edge of the die. Every bump lies wholly inside the die, and
-R11's die holds 87 bumps of each rail.
+strap in every 12.5 um. The chip feeds them from bumps on a 50 um pitch for
+each rail, as the specification asks (section Floorplan). The flow places no
+bumps, so the IR-drop analysis assumes a staggered array of 20 um bumps. Its
+rows are 50 um apart, the first 25 um from the south edge of the die. Along
+a row a bump stands every 25 um from 25 um off the west edge, alternating
+between VDD and VSS. The first row starts with VDD and each following row
+with the other rail, so both rails reach every edge of the die. Every bump
+lies wholly inside the die, and R11's die holds 87 bumps of each rail.
 
 A bump feeds every M9 strap of its rail whose whole width runs under its
 square, along the whole length under it. The sign-off sources give this as
@@ -91,12 +85,11 @@ M1, M2   0.018        0.54        rails on every row
 ======== ============ =========== ==================================================
 
 The slice's M6 straps cross its whole width, so the top's M7 straps reach
-them anywhere over the slice. The static IR drop allowed is 3% for each rail
-at 1.25 times the load, 1.8% in the top's grid and 0.6% in the slice. The
-top's grid is held to its share by the staggered bumps and by M8 and M9
-straps at 12.5 um. On R11's layout with the grid rebuilt so, sign-off's
-drop check read 1.384% (VDD) and 1.351% (VSS) against 2.23% at 25 um, an
-estimate until a top is routed with it.
+them anywhere over the slice. The static IR-drop budget and its split
+between the top's grid and the slice are the specification's (section
+Floorplan). With the bumps above, sign-off's drop check on a routed top with
+this grid read 0.438% (VDD) and 0.588% (VSS) against the top's share of
+1.8% (R20).
 
 Clocks
 ------
@@ -116,9 +109,9 @@ as the constraints' port budgets count it. It includes the delay of the
 BUFx4_ASAP7_75t_R that the constraints put on every input, clock ports too,
 which is about 26 ps at the slice's ``clk`` at the slow corner.
 
-======================== ======== ======== ======== ========= ==========
-mean arrival, ps         slow     typical  fast     run       closure
-======================== ======== ======== ======== ========= ==========
+======================== ======== ======== ======== =========
+mean arrival, ps         slow     typical  fast     run
+======================== ======== ======== ======== =========
 top ``clk``              635.9    492.5    413.1    R11
 top ``ring_clk``         566.7    450.8    387.6    R11
 top ``test_clk``         122.8    100.0    89.9     R11
@@ -126,32 +119,29 @@ top ``test_ph0``, shift  772.1    630.6    549.5    R11
 slice ``clk``            271.4    199.2    160.0    R08
 slice ``ring_clk``       165.5    118.8    94.2     R08
 slice test phase, shift  280.8    207.1    167.4    R08
-======================== ======== ======== ======== ========= ==========
+======================== ======== ======== ======== =========
 
 The top's tree reaches each slice's clock pins early by the slice's own
 insertion delay, column by column. The rising ``clk`` arrives at the slices'
 ``clk`` pins as follows, early and late, and the slices of the south row
 within 0.7 ps of their column's north slice (R11).
 
-========= =============== =============== =============== ==========
-column    slow, ps        typical, ps     fast, ps        closure
-========= =============== =============== =============== ==========
+========= =============== =============== ===============
+column    slow, ps        typical, ps     fast, ps
+========= =============== =============== ===============
 0         531.8, 601.4    389.1, 439.3    305.8, 345.1
 1         506.1, 572.7    380.8, 430.3    308.4, 348.4
 2         480.9, 545.3    370.0, 419.1    308.3, 349.0
 3         491.0, 556.8    386.5, 437.8    328.0, 371.3
-========= =============== =============== =============== ==========
+========= =============== =============== ===============
 
 The top's tree is balanced against the insertion delay in the slice's
-Liberty view. The views written before commit 8859fcf were timed without the
-slice's wires, because the extraction was not read back into the timer, and
-their ``clk`` insertion was 148.8 ps where the extracted slice has 233.7 ps
-at the slow corner (R15a). The arrivals above rest on such views and are
-replaced by the next top build. The timing model leaves out the 5% on-chip
-derate of the slice's own paths, which flat timing applies, and that is
-worth about 12 ps of hold at the slice's input pins at the fast corner. A
-chip that times the block on the slice's Liberty view takes the view's
-figures.
+Liberty view. The view is timed on the slice's extracted wires, and its
+input checks carry the slice's derates (see Physical flow, Port budgets).
+The R11 arrivals rest on a view timed without the slice's wires, whose
+``clk`` insertion is 148.8 ps where the extracted slice has 233.7 ps at the
+slow corner (R15a). A chip that times the block on the slice's Liberty view
+takes the view's figures.
 
 The arrivals of ``ring_clk`` and of the test phases at every slice pin are
 in the hand-off's reports.
@@ -160,46 +150,42 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` may come from any source and need no
-synchronization outside. Each must be held low for at least 40 ns with both
-clocks running. The AXI4 interconnect toward DRAM must be reset together with
-``rst_n``, because every outstanding transaction is forgotten. The resets in
-the test modes are given under Test.
+synchronization outside. Their minimum length, and the reset of the AXI4
+interconnect with ``rst_n``, are given in the interface document (section
+Resets). The resets in the test modes are given under Test.
 
 Configuration
 -------------
 
-After a core reset the block is disabled. The host writes, for each slice
-node 0 to 7, INDEX_BASE_LO, INDEX_BASE_HI and BUCKET_BITS, polls STATUS until
-INIT_DONE, sets CTRL.ENABLE, and finally sets CTRL.ENABLE of the top node 8.
-A host that finds RESET_SEEN set must assume that the configuration was lost
-and repeat the sequence. The memory test is run through BIST_START on each
-slice before the first enable after a reset.
+After a core reset the block is disabled until the host configures it as
+the interface document gives (section Start-up). A host that finds
+RESET_SEEN set must assume that the configuration was lost and repeat the
+sequence. The memory test is run through BIST_START on each slice before the
+first enable after a reset.
 
 The index in DRAM is shared with other writers. Every writer must place an
-entry only in its home slot (fingerprint bits 95:94) with even parity, because
-the block reads no other slot.
+entry only in its home slot (fingerprint bits 95:94) with even parity,
+because the block reads no other slot.
 
 AXI4
 ----
 
 The master issues only two kinds of transfer: a two-beat 32-byte read of a
 64-byte bucket, and a single 16-byte write of one slot with 16 strobes. IDs
-are 8 bits, and each ID has at most one read and one write outstanding. The
-interconnect must accept all 256 IDs and may reorder and interleave read data
-between IDs. ``m_axi_rready`` and ``m_axi_bready`` are high whenever the
-block is out of reset, so responses are never back-pressured.
+are 8 bits, and the interconnect must accept all 256 of them, with the
+ordering the interface document allows (section AXI4 master).
+``m_axi_rready`` and ``m_axi_bready`` are high whenever the block is out of
+reset, so responses are never back-pressured.
 
 Test
 ----
 
 The tester drives ``test_mode`` high for both test modes and toggles
 ``scan_en`` between shift (1) and capture (0). ``test_clk`` runs at 400 MHz,
-and ``clk`` and ``ring_clk`` may stay low. The test clock controller divides
-``test_clk`` into ``test_ph0`` to ``test_ph3``, each high for one
-``test_clk`` period and rising 2.5 ns after the one before, so each phase has
-a period of 10 ns.
-
-The protocol is:
+and ``clk`` and ``ring_clk`` may stay low. The clocks of each mode, the
+16-cycle wait after a change of ``scan_en`` and the ways to get one or three
+capture pulses are given in the interface document (section Test modes).
+Two rules apply to the resets:
 
 1. With ``test_mode`` high and ``test_clk`` running, ``rst_n`` and
    ``ring_rst_n`` are held low, which resets the divider so that
@@ -208,36 +194,25 @@ The protocol is:
 2. Both resets are then held high for the rest of the test, because
    ``rst_n`` also resets the divider. The constraints of the test modes
    hold them at 1.
-3. After each change of ``scan_en`` the tester waits 16 ``test_clk`` cycles
-   before it expects a phase pulse. One or two more phase periods of the old
-   mode run, then one period is blank, and the new mode starts in the next.
-4. In shift, slices k and k+4 are clocked by ``test_ph<k>`` and the top by
-   ``test_ph0``, and every chain moves one place in each phase period. In
-   capture every partition takes ``test_ph0``.
-5. ``scan_en`` held low for the whole 16-cycle wait gives three capture
-   pulses. For exactly one, ``scan_en`` is raised again 5 to 8 ``test_clk``
-   cycles after it fell, inside the blank period.
 
-Scan channel ``c`` runs from ``scan_in[c]`` through chain ``c`` of the top
-and of slices 0, 4, 1, 5, 2, 6, 3 and 7 to ``scan_out[c]``. A lockup latch
-sits where the channel passes from column k to column k+1, three a channel.
-Latch k is clocked by ``lockup<k>``, which holds it from the rise of
-``test_ph<k>`` to the fall of ``test_ph<k+1>``. The lockup latches do not
+Scan channel ``c`` runs through chain ``c`` of the top and of the slices in
+the order the interface document gives, with a lockup latch where it passes
+from column k to column k+1, three a channel. The lockup latches do not
 invert and every scan flop does, so a channel inverts when it holds an odd
 number of flops. The hand-off's scan channel view lists every segment with
 its length, its clock in each mode and the inversion at its output, and
 each level's chain file lists the flops in shift order.
 
-========= ======== =========== ============ ============ ==========
-channel   flops    inversion   top chain    each slice   closure
-========= ======== =========== ============ ============ ==========
+========= ======== =========== ============ ============
+channel   flops    inversion   top chain    each slice
+========= ======== =========== ============ ============
 0, 1      7,100    0           1,268        729
 2         7,108    0           1,268        730
 3, 4      7,100    0           1,268        729
 5         7,108    0           1,268        730
 6         7,100    0           1,268        729
 7         7,109    1           1,269        730
-========= ======== =========== ============ ============ ==========
+========= ======== =========== ============ ============
 
 A load takes as many phase periods as the longest channel holds flops,
 7,109 (R08 and R11), which is 71.09 us.
@@ -248,7 +223,8 @@ Port budgets and loads
 Every budget counts from the mean clock arrival at the registers of the
 level. The handed-off constraints name, for each clock, the register clock
 pin nearest that mean at all three corners as the reference pin of every
-port delay on the clock.
+port delay on the clock. The budgets are derived in the Physical flow
+document (section Port budgets).
 
 ================== ======= ======= ==================================
 top ports          func    test    clock at the boundary
@@ -334,27 +310,28 @@ Every mode is read back in that way, in a fresh OpenSTA session, and timed.
 The hand-off fails on any warning or error of the session, or when a
 constraint file names another file. The kit's files give three messages when
 they are read for three corners (1111, 1140 and 1212), so these are held
-back while the kit's files alone are read. The pin order is taken from the routed database and
-must match the floorplan's, line for line. The scan channel view fails when
-a chain file is of the other level, lacks a chain, or when a slice or lockup
-latch is missing from the top's netlist. ``make handoff-test`` gives each of
-these checks a bad input and fails if one is accepted.
+back while the kit's files alone are read. The pin order is taken from the
+routed database and must match the floorplan's, line for line. The scan
+channel view fails when a chain file is of the other level, lacks a chain,
+or when a slice or lockup latch is missing from the top's netlist. ``make
+handoff-test`` gives each of these checks a bad input and fails if one is
+accepted.
 
 The reading gives the slice's sign-off figures and the top's capture hold
-of its sign-off run. It uses the kit's clock gate, whose plain arcs are disabled when its
-test enable is held at 1, so in shift mode the flops behind the gates are
-not timed and the shift figures below are optimistic.
+of its sign-off run. It uses the kit's clock gate, whose plain arcs are
+disabled when its test enable is held at 1, so in shift mode the flops
+behind the gates are not timed and the shift figures below are optimistic.
 
-============== ============ ============ ========== ==========
-level, mode    setup, ps    hold, ps     run        closure
-============== ============ ============ ========== ==========
+============== ============ ============ ==========
+level, mode    setup, ps    hold, ps     run
+============== ============ ============ ==========
 slice, func    -174.7       -33.6        R08
 slice, shift   +5,163.7     +3.1         R08
 slice, capture +5,173.9     -33.6        R08
 top, func      +23.7        -12.4        R11
 top, shift     +1,241.3     -3.4         R11
 top, capture   0.0          -65.4        R11
-============== ============ ============ ========== ==========
+============== ============ ============ ==========
 
 The top's capture setup of 0.0 ps is at lockup latches that borrow time.
 

@@ -22,10 +22,9 @@ top                 fpc_top     one                   15,000       0
 =================== =========== ===================== ============ ===========
 
 The slice count is eight. The number of miss-status entries is the parameter
-``MSHR_ENTRIES`` of ``fpc_slice``, set to 12 from the first synthesis of the
-whole slice, which gave 33,823 cells with 12 entries, 39,091 with 16 and
-43,860 with 20, so each entry costs about 1,250 cells and 12 is nearest the
-24,000 estimate. The top instantiates the slice without overriding it.
+``MSHR_ENTRIES`` of ``fpc_slice``, set to 12. Each entry costs about 1,250
+cells (R01), and 12 entries come nearest the 24,000 estimate. The top
+instantiates the slice without overriding it.
 
 Each slice holds six memories.
 
@@ -344,7 +343,8 @@ Slice
 
 The six macros take 5,950 um2 (four of 16.72 x 84 um, 8.36 x 28 um and 6.08 x
 16.8 um). With about 3,700 um2 of cells the core at 54% is 17,900 um2, which at
-1.6:1 gives 172 x 108 um. The outline is corrected from the first synthesis.
+1.6:1 gives 172 x 108 um. The outline itself is derived from the synthesized
+netlist (see Physical flow, Slice floorplan).
 
 The four way SRAMs stand in two facing pairs along the north edge with their pin
 edges toward a shared logic channel, where each way's compare and parity logic
@@ -390,12 +390,10 @@ meet this rule.
 RTL freeze
 ----------
 
-The RTL was frozen at commit f00bf86,
-after the first full pass of both levels through routing, GDS and sign-off
-(runs R06 to R08). The die outlines at that point are 181.008 x 113.94 um for
-the slice (core 178.848 x 111.780 um, sized for 54% utilization) and
-741.042 x 300.78 um for the top. From then on an RTL change needs a reason
-from a report, a review or a failing test. A change asked for as an ECO on a
+The RTL was frozen at commit f00bf86. The die outlines at that point are
+181.008 x 113.94 um for the slice (core 178.848 x 111.780 um, sized for 54%
+utilization) and 741.042 x 300.78 um for the top. From then on an RTL
+change needs a reason from a report, a review or a failing test. A change asked for as an ECO on a
 delivered database is made as a patch whose scripts leave the frozen
 design's database buildable. Changes made while the levels are still being
 closed go into ``rtl/``, since every level is rebuilt from it, and are listed
@@ -405,20 +403,21 @@ here.
 change                                  reason
 ======================================= ============================================================
 ``fpc_rst_sync``: the first stage is    The synthesis body keeps the first stage inverted in a flop
-``stage1``, set in reset, in place of   of the register's name, so the rtl check of sign-off found 215
-``stage1_n`` (commit 794d7d6)           registers behind the core reset differing (R06, R08).
-``fpc_wb_issue``: valid, dirty and the  Synthesis held them constant or merged them with other
-address's slot bits are no longer       registers, which the rtl check reported as registers with no
-registered on their own (794d7d6)       partner (R06).
+``stage1``, set in reset, in place of   of the register's name, so with ``stage1_n`` the rtl check of
+``stage1_n`` (commit 794d7d6)           sign-off reports the registers behind the core reset as
+                                        differing (215, R08).
+``fpc_wb_issue``: valid, dirty and the  Synthesis holds them constant or merges them with other
+address's slot bits are not             registers, which the rtl check reports as registers with no
+registered on their own (794d7d6)       partner.
 ``fpc_sync2``: the stages are           The synthesis body holds each stage inverted, since the kit's
-``stage1_n`` and ``stage2_n``, held     flops have only QN, so the rtl check found 211 registers
-inverted                                behind the ring's synchronizers differing (R13).
-``fpc_mshr_file``: an R beat's match    The registered R ID reached the entries' clock-gate enables
-result is registered and updates its    through the entry decode, the tag select and the beat match,
-entry a cycle later, the beat count     and missed setup at sign-off by 1.2 to 20.6 ps after three
-forwarded to the next beat              flow attempts (R15a, R17a, R17b) and by 60.3 ps with the ID
-                                        decoded ahead of its register (R19, reverted). With the match
-                                        registered every such enable meets (R22, R24).
+``stage1_n`` and ``stage2_n``, held     flops have only QN, so with uninverted stages the rtl check
+inverted                                reports the registers behind the ring's synchronizers as
+                                        differing (211, R13).
+``fpc_mshr_file``: an R beat's match    Within one cycle, the path from the registered R ID through
+result is registered and updates its    the entry decode, the tag select and the beat match to the
+entry a cycle later, the beat count     entries' clock-gate enables misses setup at sign-off (by up to
+forwarded to the next beat              20.6 ps, R17b), and decoding the ID ahead of its register does
+                                        not help. With the match registered every such enable meets.
 ``fpc_ring_target``: the result         The ring side can take the result on its synchronized copy of
 (``xing_rdata``, ``xing_error``) is     an acknowledge that a core reset has already dropped, so an
 not reset and is loaded only as the     acknowledged read's result must stay stable for it through the

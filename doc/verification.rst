@@ -2,9 +2,9 @@ Verification
 ============
 
 The testbench ``fpc_tb`` drives one ``fpc_top``, instantiated as ``dut``
-without parameter overrides, at its ports alone. It was written from the
-interface document and the specification, and it checks every response, every
-AXI4 transfer, every ring packet and the flash bus against a reference model in
+without parameter overrides, at its ports alone. It follows the interface
+document and the specification, and it checks every response, every AXI4
+transfer, every ring packet and the flash bus against a reference model in
 every run. Each run is selected by plusargs and ends with ``BENCH PASS`` as its
 last line, or prints ``BENCH FAIL`` with the cycle and the case and stops with
 ``$fatal``.
@@ -29,18 +29,25 @@ serves all accesses from one process.
 
 Clocks run at ``+period_ns`` for ``clk`` (1.111 ns by default), 10 ns for
 ``ring_clk`` and 2.5 ns for ``test_clk``, and ``clk`` and ``ring_clk`` are held
-low during the test protocol at the start of two runs. The ring and test clocks start at
-offsets taken from ``+seed``, so their phase against ``clk`` differs between
-runs and drifts within a run. Every random choice comes from the bench's own
-generators seeded by ``+seed`` (1 by default), so a run repeats exactly.
+low during the test protocol at the start of two runs. The ring and test
+clocks start at offsets taken from ``+seed``, so their phase against ``clk``
+differs between runs and drifts within a run. Every random choice comes from
+the bench's own generators seeded by ``+seed`` (1 by default), so a run
+repeats exactly.
+
+Inputs reach the design 100 ps after the bench's clock edge. The design's
+clocks pass through its clock muxes, so a value driven exactly at the edge
+would race the registers behind them. Both resets fall 10 ps into every run
+rather than starting low, so that the asynchronous resets act on registers
+that gate-level runs start at random.
 
 The ``miss_storm`` run sets BUCKET_BITS to 20, so every address bit of a bucket
 read and a write-back comes from the fingerprint. Runs that set BUCKET_BITS per
-slice take it from the list 0, 15, 20, 5, 10, 19,
-3 and 12, turned by one place from run to run. Over the runs every bit of the
-register is then both set and clear on every slice. Every directed case that
-depends on a slice's own logic runs on all eight slices, because each slice
-instance is a separate mutant site.
+slice take it from the list 0, 15, 20, 5, 10, 19, 3 and 12, turned by one place
+from run to run. Over the runs every bit of the register is then both set and
+clear on every slice. Every directed case that depends on a slice's own logic
+runs on all eight slices, because each slice instance is a separate mutant
+site.
 
 Reference model
 ---------------
@@ -98,12 +105,12 @@ flash bus                    ``fw_out`` equals ``fw_in`` of two edges earlier at
                              one half each cycle
 flash bus in capture mode    from 100 edges after entry, ``fw_out`` is one of the last 48 values of
                              ``fw_in`` and changes within 30 edges
-ports in ``rst_n``           from the second edge after ``rst_n`` falls: ``dp_req_ready``,
+ports in ``rst_n``           1 ps after ``rst_n`` falls and at every edge while it is low: ``dp_req_ready``,
                              ``dp_rsp_valid``, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
                              ``m_axi_rready``, ``m_axi_bready`` are 0
 ports out of reset           ``m_axi_rready`` and ``m_axi_bready`` are 1 from the ninth edge after
                              ``rst_n`` rises, in functional mode
-ports in ``ring_rst_n``      ``ring_out_valid`` is 0 from the second ring edge after the fall
+ports in ``ring_rst_n``      ``ring_out_valid`` is 0 1 ps after the fall and from the second ring edge after it
 end of run                   every request answered and the interconnect idle for 48 cycles
 ============================ ==========================================================================
 
@@ -165,13 +172,12 @@ plusargs                      drives and checks
 ``+test=errors``              On every slice, SLVERR on either beat (both lookups ERROR, READ_ERRORS counts
                               each failed read), SLVERR on the first beat alone in each of the 12 miss-status
                               entries in turn (READ_ERRORS 12), and on a write-back (WB_ERRORS 1, the index
-                              answers). SLVERR
-                              with two inserts on the list (lookups ahead ERROR, later ones the insert, then
-                              a hit). PARITY_INJECT on bits 127, 126, 125, 124, 101, 63, 40, 39, 20 and 0 of
-                              an insert, rotated over the slices (ARM clears, the lookup misses and reads
-                              again, no write-back, PARITY_ERRORS as modelled). On every slice, a line with
-                              an inverted address bit inserted into each of the four ways. PARITY_INJECT on a fill, and on a dirty
-                              way replaced by the next insert.
+                              answers). SLVERR with two inserts on the list (lookups ahead ERROR, later ones
+                              the insert, then a hit). PARITY_INJECT on bits 127, 126, 125, 124, 101, 63, 40,
+                              39, 20 and 0 of an insert, rotated over the slices (ARM clears, the lookup
+                              misses and reads again, no write-back, PARITY_ERRORS as modelled). On every
+                              slice, a line with an inverted address bit inserted into each of the four
+                              ways. PARITY_INJECT on a fill, and on a dirty way replaced by the next insert.
 ``+test=core_reset +seed=1``  ``rst_n`` for 40 ns in random traffic. A request offered from the first cycle after
                               it and a RESET_SEEN read in the first ring cycle, which must return done 1, error 0
                               and the value 1. RESET_SEEN set on all nodes, and the configuration of every slice
@@ -228,6 +234,10 @@ node's assertion that ``xing_rdata`` and ``xing_error`` do not change while the
 synchronized acknowledge is high. The sweep reaches the targets of slice 3 and
 the top, at one phase of ``ring_clk`` against ``clk`` for each seed.
 
+Every ring reset of ``ring_reset`` is released between ``ring_clk`` edges.
+A release exactly on an edge moves the packet sent in the first ring cycle
+after it to the third edge, where the design rightly serves it.
+
 The ``bist`` and ``both_resets`` runs begin with the test protocol of the
 interface (Test modes), before their functional reset. ``test_mode`` is 1 from
 time 0, with ``scan_en`` 0 in ``bist`` (capture) and 1 in ``both_resets``
@@ -263,15 +273,14 @@ DR-16           ``fill_insert``
 DR-17           ``core_reset``, reset during the ENABLE write
 DR-18           ``miss_storm``, long list under a hit stream to its own slice
 DR-19           ``bist``, BIST_START refused after an enable
-DR-20           ``make netlist-capture`` and ``make netlist-capture-fault`` on the routed slice of R08
+DR-20           ``make netlist-capture`` and ``make netlist-capture-fault`` on the routed slice
 =============== ==================================================================================
 
-DR-10 and DR-12 concern size and floorplan and are judged by the synthesis and
-placement runs R01 to R03. DR-11 needs the top's global route, which has not
-run. DR-08 and DR-13 need the scan shift and
-capture simulation on the final netlists and the hold-buffer figures after
-routing, which are not built yet, so nothing covers them so far. DR-20 has
-been checked on the routed slice of R08 and not yet on the final slice.
+The other findings are judged outside the bench. DR-10 and DR-12 concern
+size and floorplan and are judged by synthesis and the slice's placed
+utilization, and DR-11 by the top's floorplan and global route. DR-08 is
+judged by the netlist scan simulation (Scan) and DR-13 by the hold buffer
+share (see Physical flow, Figures outside sign-off).
 
 Four-state simulation
 ---------------------
@@ -284,6 +293,8 @@ and ``ring_clk`` edge for 500 ns that ``dp_req_ready``, ``dp_rsp_valid``,
 ``m_axi_bready`` and ``ring_out_valid`` are neither X nor Z. Its last line is
 ``1 passed, 0 failed`` or ``0 passed, 1 failed``, and the script exits non-zero
 on failure. The build goes to ``build/four_state`` unless ``BUILD_DIR`` is set.
+The bench passes on the RTL and fails as it should (``0 passed, 1 failed``)
+when ``dp_req_ready`` is driven by a flop without reset.
 
 Netlist simulations
 -------------------
@@ -427,11 +438,12 @@ polarity from the chain file, loads 0 into every other flop, and stops when
 one of them is on no chain. A flop of the kit stores its D or SI and drives
 QN, so the loaded bit is the register's value. The cycles begin with a flush,
 random bits shifted in and out without a capture and compared in full, which
-proves the length and inversion of every chain. Each pattern then takes 730
-shifts, one capture edge with ``scan_en`` 0, and its unload while the next
-pattern shifts in. The hit of each way, the parity error and the 40 bits of
-the hit address are compared, 9,675 captured bits and the 5,835 of the
-flush, and the run fails on any difference.
+proves the length and inversion of every chain. Each pattern then takes as
+many shifts as the longest chain holds flops, one capture edge with
+``scan_en`` 0, and its unload while the next pattern shifts in. The hit of
+each way, the parity error and the 40 bits of the hit address are compared,
+9,675 captured bits and every bit of the flush, and the run fails on any
+difference.
 
 The four way wrappers share one write data bus, so their test registers
 always hold the same value, and synthesis keeps a single copy
@@ -447,8 +459,8 @@ mode select (``test_mode`` and its buffers). The script then writes a copy of
 the netlist in which every chosen net is cut from its driver and fed through
 a saboteur. The net is held at 0 or at 1 when the bench's fault index selects
 one of its two faults, and follows its driver otherwise. Verilator's
-``force`` is not used, because forced nets between inlined cells did not
-follow their drivers and failed fault-free patterns.
+``force`` is not used, because a forced net between inlined cells does not
+follow its driver and fails fault-free patterns.
 
 ``run_capture.sh --fault`` holds one net of way 1's compare at 0 and then
 at 1. The net is the smallest one that joins tag bit 37 of the request
@@ -491,7 +503,8 @@ Running the netlist simulations
 netlists named by ``NETLIST_SLICE`` and ``NETLIST_TOP`` and on the chain files
 named by ``NETLIST_SLICE_CHAINS`` and ``NETLIST_TOP_CHAINS``, with the final
 netlists and ``build/LEVEL/scan_chains.json`` as defaults. Outputs go to
-``build/netlist/bist`` and ``build/netlist/scan``, or to ``BUILD_DIR``.
+``build/netlist/bist`` and ``build/netlist/scan``. Run directly, each script
+builds in ``BUILD_DIR`` when it is set.
 
 ``make netlist-capture``, ``make netlist-capture-fault``, ``make
 netlist-capture-coverage`` and ``make netlist-bist-fault`` take the slice
@@ -513,107 +526,80 @@ traffic nor a reset during BIST, which the RTL bench covers.
 Netlist results
 ~~~~~~~~~~~~~~~
 
-The first runs were made on interim netlists, before either level was
-routed. The last two rows are the routed netlists of runs R06 (slice,
-before its ECO) and R07 (top), with the chain files of their scan steps.
-
-================================================ ====== ====================================================
-netlists                                         run    result
-================================================ ====== ====================================================
-synthesized, both levels                         BIST   pass, every slice done 3,021 to 3,022 cycles after
-                                                        its start
-scan step's databases of both levels             BIST   pass, the same figures
-the same with ``--stuck``                        BIST   fails as it should, BIST_FAIL on slice 5 alone
-scan step's slice, a top chained in name order   scan   pass, 58,911 shifted and 454,664 captured bits
-                                                        compared, none differ, no unknown capture
-the same, two flops of slice chain 3 swapped in  scan   fails as it should, 45 bits differ
-the chain file
-scan step's first top database                   scan   fails, no shift period in 71,299
-routed slice (R06) and top (R07)                 BIST   pass, every slice done 3,021 to 3,022 cycles after
-                                                        its start
-routed slice (R06) and top (R07)                 scan   pass, 71,301 periods with 16 capture edges from
-                                                        every divider phase, 58,911 shifted and 454,664
-                                                        captured bits compared, none differ, none unknown
-================================================ ====== ====================================================
-
-The first top database of the scan step put the 15 flops of the test clock
-controller on chain 7 with their scan enable on ``scan_enable``, which the
-specification excludes. The divider and the selection register then take
-chain data as soon as the selection turns to shift, so the controller never
-reaches shift. A BIST build takes about 7 minutes and runs in 3 seconds. A
-scan build takes about 11 minutes, the simulation 4 to 7 minutes and the
-reference about 3; on the routed netlists the builds took 13 and 9 minutes.
-
-The capture and memory fault runs were made on the routed slice after its ECO
-(R08, ``eco/final.v``) with the chain file of its scan step.
+The scan and BIST runs were made on the final top of R33 with the slice of
+R31, and the slice's own runs on the slice of R31 after its ECO, each with
+the chain files of its build.
 
 =============================================== ===========================================================
 run                                             result
 =============================================== ===========================================================
-capture                                         pass, 215 patterns, 9,675 captured and 5,835 flush bits
-                                                compared, none differ
-capture ``--fault``                             pass, the net is ``_19554_`` (AO221x1, which also joins
-                                                other tag bits); stuck at 0 detected by ``tag_bit_37_0``,
-                                                stuck at 1 by ``hit_0``
-the same without the 170 tag bit patterns       fails as it should, the stuck-at 0 undetected
-capture ``--coverage``, every test-path net     4,366 of 4,368 test-path faults detected (the named two
-and 20 others (``FAULT_SAMPLE`` 0,              included), 0 of 34 on macro read data, 1 of 6 on the mode
-``FAULT_OTHERS`` 20)                            select
-capture ``--coverage``, defaults                402 of 402 test-path faults, 0 of 16 on macro read data, 1
+scan (R33, R31)                                 pass, 71,861 periods with 16 capture edges, 59,431
+                                                shifted and 458,184 captured bits compared, none differ,
+                                                none unknown
+BIST (R33, R31)                                 pass
+capture (R31)                                   pass, 215 patterns
+capture ``--fault`` (R31)                       pass, both stuck values on the tag-compare net detected
+BIST fault (R31)                                pass, BIST_FAIL with each memory fault and not without one
+capture ``--coverage``, every test-path net     4,366 of 4,368 test-path faults detected, 0 of 34 on macro
+and 20 others (R08)                             read data, 1 of 6 on the mode select
+capture ``--coverage``, defaults (R08)          402 of 402 test-path faults, 0 of 16 on macro read data, 1
                                                 of 4 on the mode select
-BIST fault                                      pass, STATUS 0x15 without a fault and 0x1d with each of the
-                                                three, BIST_DONE and INIT_DONE 2,913 cycles after
-                                                BIST_START
-the same with the D pin of ``u_bist.fail_reg``  fails as it should, BIST_FAIL 0 with every fault
-tied to 0
 =============================================== ===========================================================
 
-The logic cone of the hit and parity error flops holds 2,770 nets: 2,184 on
-the test path, 512 macro read data outputs and 74 nets of the mode select.
-Of the 4,367 faults detected, 3,424 are found first by the hit patterns,
-492 by the tag bit patterns, 426 by the flush (nets that also feed a scan
-input) and 25 by the random and parity patterns.
+Each run fails as it should on a broken input:
 
-Two test-path faults stay undetected, stuck-at 0 on ``_30258_`` and
-``_30259_``, which carry the parity errors of ways 0 and 1 and of way 2 into
-the OR that loads ``p3_bad_any``. Every way holds the same entry in test mode,
-so when one way has odd parity all four have it, and the other inputs of the
-OR hide the fault. For the same reason the patterns cannot test anything that
-needs the ways to differ, such as the hit address of one way among several or
-the victim choice, and neither is observed. The macro read data is selected
-away in test mode, and the mode select is held at its test value, so faults
-there are left to BIST and to functional runs, which read through the same
-multiplexers. No fault run shows that coverage. In two-state simulation a
-disabled macro reads 0, which hides a select stuck at its functional value
-in most bits. The readers of the LRU and waiting-list test registers are not
-targeted.
+=============================================== ===================== =====================================
+input                                           netlists              result
+=============================================== ===================== =====================================
+``run_bist.sh --stuck``                         scan step's, both     BIST_FAIL on slice 5 alone
+                                                levels
+two flops of slice chain 3 swapped in the chain scan step's slice     45 bits differ
+file
+capture patterns without the 170 tag bit        routed slice (R08)    the stuck-at 0 of ``--fault``
+patterns                                                              undetected
+BIST fault run with the D pin of                routed slice (R08)    BIST_FAIL 0 with every fault
+``u_bist.fail_reg`` tied to 0
+=============================================== ===================== =====================================
 
-The capture build takes about 2 minutes and its simulation under 10
-seconds. The coverage run over every test-path net took 47 minutes in four
-processes on a loaded machine, because a fault in the compare is found only
-by its own tag bit pattern, so ``make netlist-capture-coverage`` draws 200
-test-path nets and 10 others by default, which took 6 minutes. The BIST fault
-build takes about 2 minutes and its four runs a few seconds.
+The logic cone of the hit and parity error flops holds 2,770 nets (R08):
+2,184 on the test path, 512 macro read data outputs and 74 nets of the mode
+select. A fault in the compare is found only by its own tag bit pattern, so
+the coverage run over every test-path net takes 47 minutes in four
+processes on a loaded machine (R08). ``make netlist-capture-coverage`` therefore draws 200
+test-path nets and 10 others by default.
 
-The project's BIST bench stops once every slice reports BIST_DONE and the
-zero-init. Sign-off's gate-level run of the bench's ``bist`` test on the
-routed slice failed after the BIST with reads of entry 15 of 12 (R06, R08),
-while it passed on the synthesized netlist. The cause was the bench. Its
-shift-mode step holds ``scan_en`` high for 400 cycles, and in a netlist with
-scan chains that loads chain data into every flop, port registers included,
-which the bench's memory model, scoreboard and ring monitor then judged as
-traffic (``ar_valid`` takes its scan input from ``wb_addr[6]``, and the
-inverting scan flops turn the idle zeros into entry 15). The synthesized
-netlist has no chains, so its run passed. The bench now ignores the ports from
-the first shift until the resets that end test mode.
+Two test-path faults stay undetected, stuck-at 0 on the nets (``_30258_``
+and ``_30259_`` in R08) that carry the parity errors of ways 0 and 1 and of
+way 2 into the OR that loads ``p3_bad_any``. Every way holds the same entry
+in test mode, so when one way has odd parity all four have it, and the
+other inputs of the OR hide the fault. For the same reason the patterns
+cannot test anything that needs the ways to differ, such as the hit address
+of one way among several or the victim choice, and neither is observed. The
+macro read data is selected away in test mode, and the mode select is held
+at its test value, so faults there are left to BIST and to functional runs,
+which read through the same multiplexers. No fault run shows that coverage.
+In two-state simulation a disabled macro reads 0, which hides a select stuck
+at its functional value in most bits. The readers of the LRU and
+waiting-list test registers are not targeted.
 
-At the top, the same shift drives chain data into the slices' pins. With the
-slices simulated as RTL, the response queue's credit assertion then fires
-inside them, so the top's gate-level runs take the routed slice's netlist
-without tap cells as the slice's model (``make slice-logic_netlist``). All
-twelve tests then pass from every start on the synthesized and the routed
-top (R10, R11). The function checks in CI read the slice as RTL and do not build
-that netlist.
+A BIST build takes about 7 minutes and a scan build 11 to 13 minutes. The
+scan simulation takes 4 to 7 minutes and its reference about 3. The capture
+and BIST fault builds take about 2 minutes, and their simulations seconds.
+
+Bench runs on netlists
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off also runs the bench on the netlists of each level. In a netlist
+with scan chains, a shift in test mode loads chain data into every flop,
+port registers included, so the dedup, AXI4 and ring outputs carry
+chain data until both resets have fallen. The memory model, the scoreboard
+and the ring host ignore them from the first shift until then.
+
+At the top the same shift reaches the slices' pins, and only the slices'
+chains take it, so the top's gate-level runs take the routed slice's
+netlist without tap cells as the slice's model (``make
+slice-logic_netlist``). The function checks in CI read the slice as RTL and
+do not build that netlist.
 
 Running
 -------
@@ -629,31 +615,20 @@ models. A manual build and run from the repository root::
 Status
 ------
 
-All twelve runs pass and together take 36 seconds of run time at the top and 31
-seconds in the slice configuration, both measured while other jobs loaded the
-machine. The Verilator build takes about six minutes. ``signoff run --only
-bench`` passes at both levels, with ``hit_rate_pct`` 100 and
-``hit_latency_cycles`` 8 from the workload run.
+All twelve runs pass. Together they take 36 seconds of run time at the top
+and 31 seconds in the slice configuration, both measured while other jobs
+loaded the machine, and the Verilator build takes about six minutes.
+Sign-off's bench group passes at both levels (R31 for the slice, R33 for
+the top), with ``hit_rate_pct`` 100 and ``hit_latency_cycles`` 8 from the
+workload run.
 
-Two faults of the bench itself were found against the RTL and fixed. The bench
-drove the design's inputs with nonblocking assignments at the clock edge, and
-because the design's clocks pass through its clock muxes, the registers behind
-them took some of the new values at that same edge; the top node then served a
-CTRL write with the next cycle's fields. Inputs now reach the design 100 ps
-after the bench's edge. The ring-reset sweep released one of its resets exactly
-on a ``ring_clk`` edge, which moved its first-cycle packet to the third edge,
-where the design rightly serves it; that release now falls mid-cycle.
-
-The first draw of mutants caught 20 of 30 over all modules and 11 of 20 in
-control logic, because each directed case ran on one or two slices. With the
-cases on every slice, and the ring timing of the asynchronous core reset in
-``core_reset``, the default draws stand as follows.
+The default draws of mutants stand as follows.
 
 ========== ================ ===================== ==============================
 level      all (bar 26)     control (bar 14)      survivors
 ========== ================ ===================== ==============================
-top        26 of 30         19 of 20              the first five below
-slice      29 of 30         19 of 20              the last two below
+top        26 of 30 (R22)   19 of 20 (R22)        the first five below
+slice      29 of 30 (R29)   19 of 20 (R29)        the last two below
 ========== ================ ===================== ==============================
 
 The survivors have these causes.
@@ -676,20 +651,12 @@ B accepted in any entry state, slice      it differs only for a B response to an
                                           outstanding, which AXI4 does not allow and the interface does not define
 ========================================= ==========================================================================
 
-The synchronizer stage 2 mutant of the core reset (slice 1), which survived
-earlier draws, is caught by the ring timing case of ``core_reset``. The bench
-also checks the dedup and AXI4 ready and valid outputs and ``ring_out_valid``
-1 ps after their reset falls. Both resets fall 10 ps into every run rather
-than starting low, so that the asynchronous resets act on registers that
-gate-level runs start at random.
+The ring timing case of ``core_reset`` catches the stage 2 mutant of the
+core reset synchronizer (slice 1).
 
 Coverage over all twelve runs is 100% of the RTL's lines (955) and 100% of its
 branches (485), with no exclusion. It counts a module's instances as one, so it
 says nothing about each slice, which the mutants judge instead.
-
-The four-state simulation passes (``1 passed, 0 failed``) and fails as it
-should (``0 passed, 1 failed``) when ``dp_req_ready`` is driven by a flop
-without reset.
 
 Readings of the documents
 -------------------------
