@@ -417,6 +417,16 @@ ECO and finish (``ECO_THREADS``) have a count of their own, which a
 only at the thread count it was made with. Both are four at the slice and
 eight at the top, whose detailed routing takes over an hour at four.
 
+The top is built on the slice's abstract and timing views as released in
+``views/`` (``fpc_slice.lef`` and ``fpc_slice_CORNER.lib``), not on the
+slice's build, so that both levels can be built side by side. ``make
+slice-views`` releases the views of a new slice build, each under a first
+line that names its source. ``make views-check`` compares the released views
+with the slice's build, line for line after that first line, and fails on
+any difference. The top's GDS stage and sign-off wait for it, so a top built
+on views that the current slice does not give is never signed off. ``make
+views-check-test`` shows the comparison refusing a changed view.
+
 The ECO's folder is copied to ``eco_kept/`` after each of its sessions,
 with the sessions done and the hash of the ECO's inputs, and a run stopped
 in a session goes on from the last one kept while that hash is unchanged.

@@ -17,7 +17,7 @@ ci-early: ci-place
 ci-four-state:
 	sh tests/four_state/run.sh
 
-ci: ci-function ci-place ci-early ci-four-state
+ci: ci-function ci-place ci-early ci-four-state views-check-test
 
 include model/model.mk
 

@@ -8,7 +8,7 @@ SYNTH_CLOCK_GATE_MIN_FLOPS = 8
 SYNTH_PERIOD_PS = 1111
 
 # floorplan
-FLOORPLAN_BLOCK_LEFS = build/fpc_slice/eco/fpc_slice.lef
+FLOORPLAN_BLOCK_LEFS = views/fpc_slice.lef
 FLOORPLAN_SLICE_CHANNEL_UM = 4.32
 FLOORPLAN_SPINE_UM = 70
 FLOORPLAN_CORE_MARGIN_UM = 1.08
@@ -47,7 +47,7 @@ PDN_MACROS = fpc_slice
 PDN_MACRO_HALO_UM = 1.0
 
 # placement
-PLACE_BLOCK_LIBS = build/fpc_slice/eco/fpc_slice_slow.lib build/fpc_slice/eco/fpc_slice_fast.lib
+PLACE_BLOCK_LIBS = views/fpc_slice_slow.lib views/fpc_slice_fast.lib
 PLACE_TEST_PORTS = test_mode scan_en
 PLACE_STOPPED_INSTANCES = u_test_clock.* g_lockup*
 PLACE_CONSTANT_BLOCK_PINS = u_slice_?/ar_id?4? u_slice_?/wb_id?4? u_slice_?/wb_entry?126? u_slice_?/wb_entry?127?
@@ -178,5 +178,5 @@ FINISH_PORT_SKEW_PS = 45
 FINISH_CLEAR_UM = 0.3 1 3
 
 # GDS
-GDS_BLOCK_LEFS = build/fpc_slice/eco/fpc_slice.lef
+GDS_BLOCK_LEFS = views/fpc_slice.lef
 GDS_BLOCK_GDS = build/fpc_slice/eco/final.gds
