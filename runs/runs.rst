@@ -95,11 +95,11 @@ R27   fpc_top      9d98abf  R23's layout, hold   +5.3      0        +5.8        
                             own hold path,
                             sign-off timing
                             (extracted)
-R28   fpc_top      5c2f66a  from synthesis on     +7.3      0        +7.4        none       113   4,342
+R28   fpc_top      5c2f66a  from synthesis on    +7.3      0        +7.4        none       113   4,342
                    (ECO     R25's views, ECO,
                    7aac493) sign-off without DRC
                             (extracted)
-R29   fpc_slice    7aac493  R25's routing, ECO    +20.5     0        +6.3        none       0     10,285
+R29   fpc_slice    7aac493  R25's routing, ECO   +20.5     0        +6.3        none       0     10,285
                             with the wider leads
                             search, sign-off
                             (extracted)
@@ -109,23 +109,28 @@ R30   fpc_slice    23ca588  area trials on R25's +45.3     0        +10.1       
                             routes, T1)
 R31   fpc_slice    7962532  from synthesis after +16.3     0        +4.1        none       0     10,284
                    (ECO     the ring target's
-                   36bd82d) change, ECO, sign-off
-                            (extracted)
-R32   fpc_top      ca178d0  trial on R31's views  +3.9      n/a      +3.3        none       0     4,322
+                   36bd82d) change, ECO,
+                            sign-off (extracted)
+R32   fpc_top      ca178d0  trial on R31's views +3.9      n/a      +3.3        none       0     4,322
                             before its ECO,
                             routed, ECO
                             (extracted)
-R33   fpc_top      7962532  on R31's views,       +10.0     0        +4.8        none       187   4,322
+R33   fpc_top      7962532  on R31's views,      +10.0     0        +4.8        none       187   4,322
                    (36bd82d routed, ECO, first
                    and      sign-off stopped
                    d49de09) (extracted)
-R34   fpc_slice    f0f91a2  R31 built again from  +16.3     0        +4.1        none       0     10,284
+R34   fpc_slice    f0f91a2  R31 built again from +16.3     0        +4.1        none       0     10,284
                             a clean folder, ECO,
                             views (ECO's last
                             extraction)
-R35   fpc_slice    09cdb1f  R34 built again from  +16.3     0        +4.1        none       0     10,284
+R35   fpc_slice    09cdb1f  R34 built again from +16.3     0        +4.1        none       0     10,284
                             a clean folder, ECO,
                             views (ECO's last
+                            extraction)
+R36   fpc_slice    048855e  R35 built again from +16.3     0        +4.1        none       0     10,284
+                            a clean folder, ECO,
+                            views, sign-off
+                            (ECO's last
                             extraction)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
@@ -211,3 +216,7 @@ R35 is the slice built from synthesis to routing in an empty build folder
 on commit 22a3a36's flow and its ECO on 09cdb1f, on the flow's thread
 counts, the ECO resumed once from its eighth session; its slacks are the
 ECO's last extraction in the functional mode.
+R36 is the slice built from synthesis to its views in an empty build
+folder on commit 048855e, on the flow's thread counts, the ECO resumed
+once from its sixth session; its slacks are the ECO's last extraction in
+the functional mode, and its views are those released in views/.

@@ -1,0 +1,97 @@
+R36: the slice built again, signed off, and its views released
+===============================================================
+
+The machine came up with an empty build folder again, so R35's slice and
+the top's start on its views were gone. R36 is the slice built from
+synthesis to its views by ``make top-finish`` on commit 048855e, whose
+slice flow equals R35's, with the flow's thread counts (four throughout).
+Every figure of R35 came out the same:
+
+======================== ============================== ==================
+stage                    R36                            R35
+======================== ============================== ==================
+synthesis                34,438 cells, 10,284.3 um2     the same
+repair on global routes  func setup +25.8 ps, hold      the same
+                         +10.0 ps
+detailed routing         0 violations, 34 minutes       0, 67 minutes
+ECO, last extraction     setup +16.3 ps, hold +4.1 ps   the same
+way leads (ways 0 to 3)  45.7, 42.3, 44.3, 44.5 ps      the same
+ECO's last routing       0 violations                   0
+======================== ============================== ==================
+
+Synthesis to the views took 3.1 hours of run time, of which 1.3 were the
+ECO. Detailed routing took half of R35's time on the same four threads,
+with the same result.
+
+The ECO stopped once
+--------------------
+
+The sixth ECO session (the second ``reroute_repair``) stopped in the
+project's parasitics merge::
+
+   File "flow/spef_merge.py", line 107, in main
+     for line in spef:
+   UnicodeDecodeError: 'utf-8' codec can't decode byte 0xf0 in position 1467: invalid continuation byte
+
+The global-route estimate that OpenROAD had just written
+(``estimate_parasitics -global_routing -spef_file``) named one load of
+``delaynet_25_clk`` with six bytes of no name at all, where the way-lead
+pass had just taken a way's first clock buffer out::
+
+   *I g_way_3__u_way_ram_u_macro_clock_buffer:A I *D BUFx4f_ASAP7_75t_R
+   *I \xf0\xc9H\xaf\x91U:A I *D BUFx4f_ASAP7_75t_R
+
+The writer read a name that was no longer held. The merge stopped on it,
+as it must, instead of reading a parasitic onto no pin. R35 and R34 passed
+the same step, so the fault depends on the memory layout of the run.
+``make top-finish`` was started again, the ECO went on after the five
+sessions kept, and its sixth session printed the same figures as the
+stopped one up to that point (setup -85.0 ps and hold 6.3 ps before the
+leads, the same four leads in pass 1) and passed the estimate. About 40
+minutes were lost.
+
+Sign-off
+--------
+
+``signoff run -j 8 --record --out build/signoff/fpc_slice_eco
+signoff/fpc_slice.toml`` ran on R36's layout, with the top's placement
+beside it, and ended after 26 minutes with::
+
+   PASS  slack        69 of 69 items passed, 430 s
+   PASS  clocks       18 of 18 items passed, 814 s
+   PASS  drc          3 of 3 items passed, 1050 s
+   PASS  ir           2 of 2 items passed, 1323 s
+   PASS  gatesim      24 of 24 items passed, 1484 s
+   PASS  mutants      2 of 2 items passed, 1573 s
+   SIGNOFF PASS fpc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its 15 figures are those of R31 to the last digit (setup +16.3 ps, hold
++4.1 ps, 34,432 cells, 42.873 mW, 406,164 um of wire), so the record left
+``runs/signoff.csv`` as it was. The port registers' worst distance from the
+mean register is 49.6 ps at the slow corner against the specification's
+55.55 ps::
+
+   port_skew/func/SS/clk | 0.049558 ns (at most 0.05555), u_core.p2_fp[50]_reg/CLK at 0.3461, mean 0.2965; 0 of 1802 port registers over
+
+The finish stage's measure, tried on R35's identical layout at the slow
+corner, gave 48.5 ps from the same mean of 296.5 ps (R35 record), so it
+reads within about 1 ps of sign-off's.
+
+The views released
+------------------
+
+R36's LEF and its three Liberty views are released in ``views/`` by
+``make slice-views`` (commit 7c157e3), and the top is now built on them.
+``make views-check`` passes on R36's build, and ``make views-check-test``
+refuses the fast view with its last line taken out::
+
+   views-check: views/fpc_slice_fast.lib differs from build/views_test/fpc_slice_fast.lib, release it with make slice-views and build the top again
+   views-check-test: the fast view without its last line was refused
+
+Not run
+-------
+
+The top was started on R36's views after the slice (commit 048855e's top
+flow, floorplan onward) and had not reached its ECO when this record was
+written. No top layout, flat timing, top figures or netlist simulation
+comes from R36.

@@ -15,39 +15,29 @@ a horizontal spine.
 The slice after its ECO (run R31): way SRAMs and register files in blue,
 flops orange, other cells grey.
 
-**Status: the slice is signed off on the current RTL; the top is not.** The ring
-target's result lost its reset at commit 9c3a97d, so that an acknowledged
-ring read stays stable for the ring side through a core reset, and the
-core's assertions are checked only outside the test modes. The netlist of
-both levels changed, and both were built again. R31 is the slice from
-synthesis on the new RTL, with its ECO's last sessions on commit 36bd82d's
-script, and it ended with `SIGNOFF PASS fpc_slice` in every mode and
-corner (setup +16.3 ps, hold +4.1 ps, DRC, LVS, IR, bench, coverage,
-mutants and gate-level runs passing, its row in `runs/signoff.csv`), with
-one of the project's own figures open, the utilization at 57.9% against
-57%. R33 is the top on R31's views, routed and through its ECO. Its first
-sign-off run passed 19 groups, among them timing in every mode and corner,
-electrical checks, LVS, equivalence and the bench, and failed only the
-port-register skew (55.9 ps against 55.6 ps on ten AXI4 write-response
-registers behind one clock gate) before the machine ran out of memory, and
-the ECO's last routing left 187 violations on scan-enable nets. The build
-folders of R31 and R33 were then lost with the machine, before a second
-sign-off run of the top gave a verdict. R34 and then R35 (commit 09cdb1f,
-on a machine that came up empty again) built the slice again in an empty
-folder and repeated every figure of R31's record (setup +16.3 ps, hold
-+4.1 ps, way leads, no routing violation). The top is being built again
-on R35's views, and the slice's sign-off was started again on R35; neither
-had ended when this was written (R35 record). The top's flow ends with a finish
-stage after the ECO, which sets the clocks of port registers too far from
-the mean register and routes the ECO's remaining violations again with
-their neighbours. Its port measure is now sign-off's (48.5 ps on R35's
-slice as a trial, where the earlier measure gave 76.9 ps), and the stage
-has not yet run on the top. The flat timing, the figures
-and the netlist simulations below are of R33. The open items are in
-`signoff/pending` and below. The RTL was frozen at commit f00bf86; the
-changes since, each with its reason, are listed in the specification (RTL
-freeze). Every figure below names its run, and each run record gives its
-commit.
+**Status: the slice is signed off on the current RTL; the top is not.**
+The last finished slice layout is R36 (commit 048855e), built from an
+empty folder, which ended with `SIGNOFF PASS fpc_slice` in every mode and
+corner and repeats R31's figures. The last finished top layout is R33
+(built on commits 36bd82d and d49de09, recorded in b040888), routed and through its ECO on R31's slice views. It was
+never given a sign-off verdict. Its one sign-off run failed the
+port-register skew and stopped when the machine ran out of memory, and the
+ECO's last routing left 187 violations on scan-enable nets. R33's
+database no longer exists, and the top's finish stage, which sets those
+port registers' clocks and routes those violations again, has not yet run
+on the top. The flat timing, the top's figures and the netlist simulations
+below are therefore of R33 with R31's slice.
+
+The top is built on the slice's views as released in `views/`, which
+`make views-check` holds equal to the slice's build, so the two levels can
+be built side by side. The slice took 3.1 hours to its views (R36) and the
+top about five to the end of its ECO (R33), and the top's sign-off takes
+about four more, so the top can only be finished on a machine that keeps
+its build folder for about nine hours. The open items are in
+`signoff/pending` and under Open work. The RTL was frozen at commit f00bf86;
+the changes since, each with its reason, are listed in the specification
+(RTL freeze). Every figure below names its run, and each run record gives
+its commit.
 
 ## Targets and results
 
@@ -58,16 +48,16 @@ commit.
 | slice cells (synthesis) | 48,000 bar, 24,000 estimate | 34,438 (R25 34,282) | R31 |
 | top cells of its own (synthesis) | 30,000 bar, 15,000 estimate | 26,908 (R07 27,162) | R31 |
 | miss-status entries | 12 to 20 | 12 | R01 |
-| slice setup, slow corner, sign-off | 0 | +16.3 ps (R29 +20.5 ps on the RTL before 9c3a97d) | R31 |
-| slice hold, every mode and corner, sign-off | 0 | +4.1 ps (R29 +6.3 ps) | R31 |
+| slice setup, slow corner, sign-off | 0 | +16.3 ps | R36 (R31 the same) |
+| slice hold, every mode and corner, sign-off | 0 | +4.1 ps | R36 (R31 the same) |
 | top setup and hold, sign-off on the slice's Liberty view | 0 | met in every mode and corner: setup +10.0 ps, hold +4.8 ps (R28 +7.3 and +7.4 ps on the RTL before 9c3a97d; R23 setup -14.6 ps on one endpoint) | R33 |
 | top and slices, flat timing in OpenSTA, nothing untimed | 0 | nothing untimed; func setup +10.0 ps, hold +4.3 ps; shift and capture hold at the fast corner -1.0 ps and -0.1 ps on two endpoints in column 0's slices, the ring node's request into the core's synchronizer (R28 -12.0 ps, R23 -47.2 ps) | R33 with R31, flat run |
-| detailed-routing violations | 0 | slice 0; top 187 after its ECO's last routing, on scan-enable nets (R28 113, R32 0) | R31, R33 |
-| DRC, LVS, equivalence | sign-off | slice passes; top LVS, equivalence and rtl pass, DRC not yet judged on R33 (R23 passed) | R31, R33 |
+| detailed-routing violations | 0 | slice 0; top 187 after its ECO's last routing, on scan-enable nets | R36, R33 |
+| DRC, LVS, equivalence | sign-off | slice passes; top LVS, equivalence and rtl pass, DRC not judged on R33 | R36, R33 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R25 |
-| slice macro clocks ahead of the flops | 40 to 50 ps | 45.7, 42.3, 44.3 and 44.5 ps on sign-off's parasitics (R31 before commit 36bd82d: way 1 at 34.7 ps) | R31 |
+| slice macro clocks ahead of the flops | 40 to 50 ps | 45.7, 42.3, 44.3 and 44.5 ps on the ECO's last extraction | R36 (R31 the same on sign-off's parasitics) |
 | clock-pin slew, typical corner | 60 ps | slice 34.5 ps (R29; R31 passes sign-off's check); top passes sign-off's check (R33; R28 36.6 ps, R23 131.2 ps on 10 register clock pins) | R29, R31, R33 |
-| port-register skew | 55.6 ps | slice 42.9 ps (R29; R31 passes sign-off's check; R22 63.6 ps on 99 of 1,802); top 55.9 ps on 10 of 1,287, the AXI4 write-response registers behind one clock gate (R28 46.8 ps) | R29, R31, R33 |
+| port-register skew | 55.6 ps | slice 49.6 ps at the slow corner, none of 1,802 over; top 55.9 ps on 10 of 1,287, the AXI4 write-response registers behind one clock gate | R36, R33 |
 | slices' flops against the top's mean flop, slow corner | within 10 ps | every slice within 2.6 ps (R20: columns 0 and 1 +20.4 to +30.3 ps) | R33 |
 | data-pin slew | 320 ps | slice 315.4 ps (R29; R31 passes sign-off's check); top passes sign-off's check with the limit on every pin, the slices' input pins included (R33; R27: 824 slice input pins over, up to 770.0 ps) | R29, R31, R33 |
 | hold buffers, all modes together | under 8% of cell area | slice 5.05%; top 7.37% (R28 6.87%, R11 9.64%) | R31, R33 |
@@ -96,6 +86,7 @@ commit.
 | `signoff` | the sign-off configurations, the specification's locked limits and the pending list |
 | `doc` | specification, interface, integration notes, design review, verification, models, flow |
 | `runs` | the run table and a record of each run that decided something |
+| `views` | the slice's abstract and timing views, released by `make slice-views` from the slice's build, on which the top is built |
 
 `design.json` and `designs/fpc_slice.json` are generated by
 `scripts/design_files.py`; run it after adding or removing an RTL or bench file.
@@ -114,6 +105,7 @@ signed off.
 | `make gds` | both levels to GDS, the slice's views included |
 | `make signoff` | both levels to GDS with their ECOs, `signoff run` on each level, then flat timing, the netlist simulations and the figures; every step runs and the target fails if one failed |
 | `make slice-eco`, `make top-eco` | each level's ECO on its routed database (`flow/eco.tcl`), whose layout, views and netlists go to `build/LEVEL/eco/` |
+| `make slice-views`, `make views-check`, `make views-check-test` | the slice's views released into `views/`; the released views compared with the slice's build, which the top's GDS and sign-off wait for; and the comparison shown refusing a changed view |
 | `make top-finish` | the top's finish on the ECO's layout (`flow/finish.tcl`, `flow/finish_route.py`): port-register clocks, each mode and corner timed, the ECO's routing violations routed again; the top's final layout is in `build/fpc_top/finish/` |
 | `make netlist-bist`, `make netlist-scan` | the BIST through the ring and the 72-chain shift simulation on the final netlists |
 | `make netlist-capture`, `make netlist-capture-fault`, `make netlist-capture-coverage`, `make netlist-bist-fault` | scan capture through the memory wrappers' test registers on the slice netlist, the same with a stuck-at fault on a tag-compare net, stuck-at coverage of the compare and parity cone, and the BIST with a stuck memory cell, which it must report |
@@ -131,25 +123,23 @@ committed files, and a stage is redone when the content of its inputs changes.
 The items that are not met stand in `signoff/pending` with their figures.
 The next builds, in order:
 
-* The top built again on R35's views (`make top-finish`): placement to
-  routing, the ECO (about 3.6 hours on eight threads in R33, less the
-  50 minutes of route retries that it no longer makes, kept after each
-  session so that a stopped run goes on from the last one), and the finish
-  stage's first run on the top. Then the top's sign-off alone
-  (`signoff run -j 8 --record`, about four hours with DRC), the slice's
-  sign-off on R35, flat timing, figures, netlist simulations and the
-  hand-off. A clean build of both levels and their sign-off takes about
-  15 hours, so it needs more than one working session on a machine that
-  keeps its build folder.
+* The top from its floorplan on the released views (`make top-finish`,
+  eight threads for routing and the ECO), side by side with the slice
+  (`make slice-gds slice-abstract slice-logic_netlist`, four threads),
+  each about 4.5 hours. Then `make views-check`, the slice's sign-off, the
+  top's sign-off alone (`signoff run -j 8 --record`, about four hours with
+  DRC), flat timing, figures, netlist simulations and the hand-off. The
+  ECO is kept after each of its sessions, so a stopped run goes on from the
+  last one. This is the first run of the finish stage on the top.
 * The flat timing's hold miss of 1.0 ps in the test modes at the fast
   corner on the ring node's request into the core's synchronizer. The
   slice alone has 21.3 ps there after its ECO, and the top takes about
   22 ps from it through the derates on the slice's two separate column
   trees (R35 record). A hold margin on that pin in the slice's test modes
   is the planned fix, after the next flat run is read.
-* The slice's utilization (R31 57.9%, R29 57.8%, against 57%). Six trials did not take
-  back the 159 um2 without losing setup or hold (R26, R30); the best, BUFx8
-  and BUFx4 in the gated subtrees, would take back about 89 um2.
+* The slice's utilization (57.9% against 57%, R31). Six trials did not
+  take back the 159 um2 without losing setup or hold (R26, R30); the best,
+  BUFx8 and BUFx4 in the gated subtrees, would take back about 89 um2.
 * Synthesis keeps one test register for the four ways, since they share
   write data, so scan cannot give two ways different entries, and two
   faults on the OR into the parity result stay undetected.
@@ -157,5 +147,8 @@ The next builds, in order:
   slice, each on behaviour that the interface leaves free or that cannot
   occur, one of them by a reading of the RTL that no proof has checked
   (verification document). The top's draw is caught at 26 of 30, its bar.
-* The release (hand-off views committed under `views/`, `[[rebuilt]]`
-  entries, `signoff run --release`) waits for the closure runs.
+* The release (the rest of the hand-off views under `views/`,
+  `[[rebuilt]]` entries, `signoff run --release`) waits for the closure
+  runs.
+* No ECO script or metal patch has been set aside: every ECO step in
+  `flow/eco.tcl` and `flow/finish.tcl` is part of the current build.
