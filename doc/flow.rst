@@ -931,8 +931,9 @@ printed for information. A database without hold buffers fails, because it
 shows no hold repair.
 
 Clock figures are taken at the slow corner in the functional mode with
-propagated clocks, on a SPEF file if given and otherwise on parasitics
-estimated from placement. Each clock's insertion delay and setup skew are
+propagated clocks, on the slow parasitics of the level's sign-off run
+(``FIGURES_SLICE_SPEF``, ``FIGURES_TOP_SPEF``), or on parasitics estimated
+from placement where the setting is cleared. Each clock's insertion delay and setup skew are
 listed without a limit. A database without the tree builder's buffers
 (``clkbuf_*``) fails. A slice's flops are timed at the top as the latency of
 its clock pin plus the slice's own mean flop latency.

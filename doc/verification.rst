@@ -527,7 +527,7 @@ Netlist results
 ~~~~~~~~~~~~~~~
 
 The scan and BIST runs were made on the final top of R33 with the slice of
-R31, and the slice's own runs on the slice of R31 after its ECO, each with
+R31, and the slice's own runs on the slice of R36 after its ECO, each with
 the chain files of its build.
 
 =============================================== ===========================================================
@@ -537,13 +537,14 @@ scan (R33, R31)                                 pass, 71,861 periods with 16 cap
                                                 shifted and 458,184 captured bits compared, none differ,
                                                 none unknown
 BIST (R33, R31)                                 pass
-capture (R31)                                   pass, 215 patterns
-capture ``--fault`` (R31)                       pass, both stuck values on the tag-compare net detected
-BIST fault (R31)                                pass, BIST_FAIL with each memory fault and not without one
+capture (R36)                                   pass, 215 patterns
+capture ``--fault`` (R36)                       pass, both stuck values on the tag-compare net detected
+BIST fault (R36)                                pass, BIST_FAIL with each memory fault and not without one
 capture ``--coverage``, every test-path net     4,366 of 4,368 test-path faults detected, 0 of 34 on macro
 and 20 others (R08)                             read data, 1 of 6 on the mode select
 capture ``--coverage``, defaults (R08)          402 of 402 test-path faults, 0 of 16 on macro read data, 1
                                                 of 4 on the mode select
+capture ``--coverage``, defaults (R36)          399 of 400 test-path faults, 0 of 20 on macro read data
 =============================================== ===========================================================
 
 Each run fails as it should on a broken input:
@@ -581,6 +582,10 @@ which read through the same multiplexers. No fault run shows that coverage.
 In two-state simulation a disabled macro reads 0, which hides a select stuck
 at its functional value in most bits. The readers of the LRU and
 waiting-list test registers are not targeted.
+
+The draw of R36 leaves one more undetected, stuck-at 1 on ``_30932_``,
+the output of an AND2x2 that reaches only the parity result. Why the
+patterns miss it has not been traced.
 
 A BIST build takes about 7 minutes and a scan build 11 to 13 minutes. The
 scan simulation takes 4 to 7 minutes and its reference about 3. The capture

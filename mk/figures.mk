@@ -1,11 +1,13 @@
 # Figures that sign-off does not measure. The databases, their parasitics,
 # the sign-off runs that hold the functional IR voltages and the output
 # folder can be set on the command line, for example
-# FIGURES_SLICE_DB=build/fpc_slice/5_place.odb.
+# FIGURES_SLICE_DB=build/fpc_slice/5_place.odb FIGURES_SLICE_SPEF= for a
+# placed slice on placement estimates. By default the clocks are timed on
+# the slow parasitics of each level's sign-off run.
 FIGURES_SLICE_DB = build/fpc_slice/eco/final.odb
 FIGURES_TOP_DB = build/fpc_top/finish/final.odb
-FIGURES_SLICE_SPEF =
-FIGURES_TOP_SPEF =
+FIGURES_SLICE_SPEF = build/signoff/fpc_slice_eco/parasitics/SS.spef
+FIGURES_TOP_SPEF = build/signoff/fpc_top_eco/parasitics/SS.spef
 FIGURES_SIGNOFF = build/signoff
 FIGURES_OUT = build/figures
 

@@ -77,6 +77,46 @@ The finish stage's measure, tried on R35's identical layout at the slow
 corner, gave 48.5 ps from the same mean of 296.5 ps (R35 record), so it
 reads within about 1 ps of sign-off's.
 
+Figures and netlist runs
+------------------------
+
+``make figures-slice`` with sign-off's slow parasitics
+(``FIGURES_SLICE_SPEF=build/signoff/fpc_slice_eco/parasitics/SS.spef``)
+gave R31's figures and the one known miss::
+
+   ok   slvt_share 12.9%, limit 32%
+   ok   hold_buffer_share all modes: 2743 buffers, 279.6 um2, 5.05%, limit under 8%
+   FAIL utilization 57.9%, target 54% within 3 points
+   ok   g_way\[0\].u_way_ram.u_macro clocked +45.7 ps ahead of the mean flop, 40 to 50 ps wanted
+   ok   g_way\[1\].u_way_ram.u_macro clocked +42.3 ps ahead of the mean flop, 40 to 50 ps wanted
+   ok   g_way\[2\].u_way_ram.u_macro clocked +44.3 ps ahead of the mean flop, 40 to 50 ps wanted
+   ok   g_way\[3\].u_way_ram.u_macro clocked +44.5 ps ahead of the mean flop, 40 to 50 ps wanted
+   ok   VDD drop 3.05 mV, 0.436%, limit 0.6%
+   ok   VSS drop 2.40 mV, 0.343%, limit 0.6%
+
+A first run on the make file's default of the time timed the clocks on
+placement estimates and put three ways outside their window (50.2, 27.1
+and 39.5 ps), so ``make signoff`` would have failed on a slice that meets
+its leads. The figures now take each level's sign-off parasitics by
+default.
+
+The slice's netlist runs on R36's final netlist and chain file all passed.
+``make netlist-capture`` passed its 215 patterns, ``make
+netlist-capture-fault`` detected both stuck values on the tag-compare net,
+and ``make netlist-bist-fault`` saw BIST_FAIL with each memory fault and
+not without one. ``make netlist-capture-coverage`` (its default draw of
+200 test-path nets and 10 others) detected 399 of 400 test-path faults::
+
+   test            400     399  99.8%
+   memory           20       0  0.0%
+   74 _30932_ 1 test AND2x2_ASAP7_75t_R -p
+
+The fault left is a stuck-at 1 on a net that reaches only the parity
+result, in the cone where the two known stuck-at 0 faults also stay
+undetected (verification document, Netlist results). Why the patterns miss
+it has not been traced. The memory read data is selected away in test mode
+and left to BIST.
+
 The views released
 ------------------
 

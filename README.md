@@ -55,7 +55,7 @@ its commit.
 | detailed-routing violations | 0 | slice 0; top 187 after its ECO's last routing, on scan-enable nets | R36, R33 |
 | DRC, LVS, equivalence | sign-off | slice passes; top LVS, equivalence and rtl pass, DRC not judged on R33 | R36, R33 |
 | slice die | 20,650 um2 (181.008 x 113.94 um) | 20,624 um2 (181.008 x 113.94 um) | R25 |
-| slice macro clocks ahead of the flops | 40 to 50 ps | 45.7, 42.3, 44.3 and 44.5 ps on the ECO's last extraction | R36 (R31 the same on sign-off's parasitics) |
+| slice macro clocks ahead of the flops | 40 to 50 ps | 45.7, 42.3, 44.3 and 44.5 ps on sign-off's parasitics | R36 |
 | clock-pin slew, typical corner | 60 ps | slice 34.5 ps (R29; R31 passes sign-off's check); top passes sign-off's check (R33; R28 36.6 ps, R23 131.2 ps on 10 register clock pins) | R29, R31, R33 |
 | port-register skew | 55.6 ps | slice 49.6 ps at the slow corner, none of 1,802 over; top 55.9 ps on 10 of 1,287, the AXI4 write-response registers behind one clock gate | R36, R33 |
 | slices' flops against the top's mean flop, slow corner | within 10 ps | every slice within 2.6 ps (R20: columns 0 and 1 +20.4 to +30.3 ps) | R33 |
@@ -66,8 +66,8 @@ its commit.
 | slice utilization and aspect | 54% (within 3 points), 1.6:1 | 57.9% routed, 1.589 | R31, R25 |
 | top channels | at most 12 um | 4.32 um | R03 |
 | scan chains | 8 a level, 72 in all | 72; the shift, capture, shift simulation passes on the routed netlists (59,431 bits shifted in, 458,184 captured, none differ) | R33 with R31 |
-| scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught (R31); 400 of 400 sampled test-path faults detected (R29; R08: 4,366 of 4,368 in full) | R31, R29, R08 |
-| BIST on netlists | passes, and reports a memory fault | the slice's BIST reports a stuck cell in a way SRAM, the LRU and the waiting list, and passes without one (R31, R29); through the ring on the top's netlist it passes | R31, R33 |
+| scan capture through the memory wrappers | patterns pass, a compare fault is caught | 215 patterns pass; both stuck values on a tag-compare net caught; 399 of 400 sampled test-path faults detected, one stuck-at 1 on the parity path missed (R36); 4,366 of 4,368 in full (R08) | R36, R08 |
+| BIST on netlists | passes, and reports a memory fault | the slice's BIST reports a stuck cell in a way SRAM, the LRU and the waiting list, and passes without one (R36); through the ring on the top's netlist it passes (R33 with R31) | R36, R33 |
 | mutants caught | 26 of 30, 14 of 20 in control | top 26 and 19 (default draws), slice 29 and 19 | bench commit 3687589 |
 | coverage | 90% of lines and branches | 100% and 100% | CI |
 
