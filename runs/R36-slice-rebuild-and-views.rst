@@ -128,10 +128,37 @@ refuses the fast view with its last line taken out::
    views-check: views/fpc_slice_fast.lib differs from build/views_test/fpc_slice_fast.lib, release it with make slice-views and build the top again
    views-check-test: the fast view without its last line was refused
 
+The top on R36's views
+----------------------
+
+The top was started on R36's views after the slice, on commit 048855e's
+top flow, which reads the views from the slice's build folder. To its
+routing it repeats R33, the top on R31's views:
+
+============================== ============================== =============
+stage                          R36's top                      R33
+============================== ============================== =============
+floorplan to routing start     1.2 hours (4 threads)          1.5 (R32)
+column 3 after the tree        1 delay buffer, slices' flops  the same
+                               -13.3 ps (slow), +13.8 ps
+                               (fast)
+ring_clk columns               pins -5.7, -6.6, -6.2 and      the same
+                               -11.8 ps from the clk pins
+repair on global routes        setup +0.2 ps, hold +10.0 ps   the same
+detailed routing               0 violations, 20 minutes (8    0, 38 minutes
+                               threads)
+============================== ============================== =============
+
+The same top was placed in a clone on commit dab1ff9, whose top reads the
+released views in ``views/``. Its floorplan, power grid, global and
+detailed placement logs equal those of the build above line for line, but
+for the views' paths (worst setup slack after placement +44.7 ps in both).
+
 Not run
 -------
 
-The top was started on R36's views after the slice (commit 048855e's top
-flow, floorplan onward) and had not reached its ECO when this record was
-written. No top layout, flat timing, top figures or netlist simulation
-comes from R36.
+The top's ECO started at once after its routing and was still in its
+first sessions when this record was written, and the session's time ran
+out before it could end, so the finish stage has still not run on the top.
+No finished top layout, top sign-off, flat timing, top figures or top
+netlist simulation comes from R36.

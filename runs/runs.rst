@@ -132,6 +132,10 @@ R36   fpc_slice    048855e  R35 built again from +16.3     0        +4.1        
                             views, sign-off
                             (ECO's last
                             extraction)
+R36   fpc_top      048855e  on R36's views,      +0.2      0        +10.0       none       0     4,322
+                            routed, ECO not
+                            ended (global
+                            routes)
 ===== ============ ======== ==================== ========= ======== =========== ========== ===== ==========
 
 \* R02: with ``slice_id`` at 0 ps; -152.8 ps with the committed 667 ps
@@ -219,4 +223,6 @@ ECO's last extraction in the functional mode.
 R36 is the slice built from synthesis to its views in an empty build
 folder on commit 048855e, on the flow's thread counts, the ECO resumed
 once from its sixth session; its slacks are the ECO's last extraction in
-the functional mode, and its views are those released in views/.
+the functional mode, and its views are those released in views/. The
+top of R36 is the top on those views from its floorplan, on 048855e's top
+flow; its slacks are those of the repair on global routes.

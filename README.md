@@ -25,15 +25,19 @@ port-register skew and stopped when the machine ran out of memory, and the
 ECO's last routing left 187 violations on scan-enable nets. R33's
 database no longer exists, and the top's finish stage, which sets those
 port registers' clocks and routes those violations again, has not yet run
-on the top. The flat timing, the top's figures and the netlist simulations
-below are therefore of R33 with R31's slice.
+on the top. The top on R36's views repeated R33 to its routing (repair on
+global routes setup +0.2 ps and hold +10.0 ps, no routing violation) and
+was in its ECO when the working session ended. The flat timing, the top's
+figures and the top's netlist simulations below are therefore of R33 with
+R31's slice.
 
 The top is built on the slice's views as released in `views/`, which
 `make views-check` holds equal to the slice's build, so the two levels can
-be built side by side. The slice took 3.1 hours to its views (R36) and the
-top about five to the end of its ECO (R33), and the top's sign-off takes
-about four more, so the top can only be finished on a machine that keeps
-its build folder for about nine hours. The open items are in
+be built side by side. The slice took 3.1 hours to its views and the top
+1.6 hours to its routing (R36), its ECO two to three more by R33's times,
+and the top's sign-off takes about four, so the top can only be finished
+and signed off on a machine that keeps its build folder for about nine
+hours. The open items are in
 `signoff/pending` and under Open work. The RTL was frozen at commit f00bf86;
 the changes since, each with its reason, are listed in the specification
 (RTL freeze). Every figure below names its run, and each run record gives
